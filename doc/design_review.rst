@@ -1,0 +1,130 @@
+.. =====================================================================
+.. design_review.rst : review findings and their coverage
+.. =====================================================================
+
+===========================
+Sundance-SCD Design Review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete
+cases through it. Each fault that was shown with a failing case is
+listed in the following table with its fix and the test or run that
+covers it. The status column says whether that test has been run on the
+design and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Beat A is presented and ``res_tready`` is low at the next edge.
+       With only a registered copy of ``res_tready`` the output register
+       loads beat B, so A is lost, or A is sent twice when it was taken.
+     - high
+     - ``res_tready`` drives the output register's hold select directly.
+       ``advance`` uses the registered copy, and a four-entry queue takes
+       the beat produced during the one-cycle lag.
+     - bench runs with random backpressure, a directed run refusing in
+       single, consecutive and alternating cycles, and an assertion that
+       the result beat is stable while valid and not ready
+     - open
+   * - DR-2
+     - Between frames ``advance`` stays high, so about 15,000 gated flops
+       keep clocking and idle power is about 55% of full load.
+     - high
+     - Each clock gate's enable is ``advance`` and the group's registered
+       busy flag, or the internal reset. Busy flags clear after the drain.
+     - idle against workload power on the routed layout, gated flop share
+       script
+     - open
+   * - DR-3
+     - With a packet during frame f, the last strip of f is searched and
+       costed up to 190 cycles into frame f + 1 and would use the new
+       gain, threshold and size.
+     - high
+     - Every field that the search, strip logic and results use is
+       latched with each strip and travels with it.
+     - bench run ``config_swap``
+     - open
+   * - DR-4
+     - At 1920x1088 row 0 is always in bank 0, so the rows above the
+       frame needed by banks 9 to 16 and the rows below it are in other
+       banks. A per-bank window cannot replicate them.
+     - high
+     - Two registered edge buses carry the windows of rows 0 and Hd - 1
+       to every bank's window.
+     - bench runs ``edge_rows`` and ``workload`` (512x128 needs both
+       buses in one region), longer tests at 1920x1088 and 1280x720
+     - open
+   * - DR-5
+     - A gap in the cycle after a macro read lets a free-running macro
+       read again or drive X, so the capture register takes a wrong word.
+     - high
+     - Each macro's clock is behind the gate of the stage that drives its
+       address, and a capture register loads only after a read issued
+       while the stage advanced.
+     - bench run with a one-cycle gap after every beat position of a
+       block, and the random-gap runs
+     - open
+   * - DR-6
+     - ``rst_n`` is sampled low and every flop clears one edge later, so
+       the source completes a transfer that the cleared intake drops.
+     - medium
+     - ``rst_n`` is registered twice. The first stage forces
+       ``pix_tready`` and ``res_tvalid`` low, the second resets the rest,
+       and ``pix_tready`` rises only after the second stage releases.
+     - bench run ``reset_mid`` with a beat offered in every cycle around
+       assertion and release
+     - open
+   * - DR-7
+     - At 7680 wide 120 region intra sums of 21 bits are open at once,
+       with no storage planned for them.
+     - medium
+     - The open sums are kept in the 16 spare words of each line-store
+       macro, six a word, with one read-modify-write per region and
+       block row.
+     - longer test at 7680x128 comparing all 120 region records
+     - open
+   * - DR-8
+     - The kit's models of the two larger macros OR each write into the
+       old word, and the 128x64 macro has only an empty stub.
+     - medium
+     - The project's own behavioral model of each macro is used in every
+       simulation and named in the sign-off configuration.
+     - every bench run rewrites line-store and ring words over at least
+       two block rows and two frames
+     - open
+   * - DR-9
+     - A core fixed at first placement ends at 63.7 to 66.0% utilization
+       once cell area grows by 8 to 24% through scan, clock tree, repair
+       and hold buffers.
+     - medium
+     - The core is sized for the routed cell area, set again after the
+       first routed run, and then frozen.
+     - floorplan check on the routed layout (62% within one point, 1.6:1)
+     - open
+   * - DR-10
+     - After an idle gap of 11 cycles between strips, the old strip's
+       last region-sum access and the next strip's first top-sample read
+       fall in the same cycle of the single-port line store, and nothing
+       arbitrates them.
+     - high
+     - Line reads and writes have priority. A region-sum read or write
+       waits in a request register until its macro has a free cycle, and
+       the sum that depends on it waits for it.
+     - directed unit test with every idle gap from 0 to 40 cycles between
+       two strips, and the random-gap bench runs
+     - open
+
+The platform's default list of cells not to use bars the scan flops and
+the clock gate cells. The flow lifts that bar, because scan and clock
+gating need them.
