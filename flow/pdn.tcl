@@ -1,0 +1,60 @@
+# =====================================================================
+# pdn.tcl : power grid on M8 and M9 down to rails and macros
+# =====================================================================
+
+source flow/settings.tcl
+set layout $::env(LAYOUT_DIR)
+set_thread_count $::env(THREADS)
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $layout/3_pins.odb
+
+# ---------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
+
+# At the default cut pitch the V6 and V8 arrays break their spacing
+# rules, so every stack takes the wider pitch that V8 needs.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+
+# M8 mesh
+# M8 runs along the rails, so it is a grid of its own: in the core grid
+# the tool takes M8 for the rails' next layer and finds no way up. Each
+# strap is narrow and centred on a rail of its own net, so the stacks of
+# the other net's rails pass beside it.
+set m8_offset  [expr {10 * $row_pitch + $row_pitch / 2}]
+set m8_spacing [expr {9 * $row_pitch + $row_pitch / 2 - $m8_width}]
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------
+# SRAM grid
+# ---------------------------------------------------------------------
+# The macros' supply pins are M4 bars across their full width, reached by
+# stacks from the M9 straps that cross them.
+define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $layout/4_pdn.odb
+write_def $layout/4_pdn.def

@@ -1,0 +1,72 @@
+# =====================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# =====================================================================
+
+# Sourced by place.tcl after global placement.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------
+# Order
+# ---------------------------------------------------------------------
+# Flops are taken in horizontal strips, west to east and back again, so
+# that each link of a chain is short.
+set strip [expr {round($scan_strip * $dbu)}]
+set keyed {}
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set band [expr {$y / $strip}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend keyed [list $band $along $inst]
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+# ---------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------
+# SDFH has only QN, so each link inverts. Shift patterns allow for it.
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set count [llength $flops]
+set removed 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {($count * $chain) / $scan_chains}]
+  set last  [expr {($count * ($chain + 1)) / $scan_chains - 1}]
+  set net [port_net $block "scan_in\[$chain\]"]
+  foreach flop [lrange $flops $first $last] {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  # The RTL ties the scan outputs low until now
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $net
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+    set driver [lindex [$tied getITerms] 0]
+    odb::dbNet_destroy $tied
+    set tied "NULL"
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set inputs {}
+    foreach term [$cell getITerms] {
+      if {[$term isInputSignal]} { lappend inputs [$term getNet] }
+    }
+    odb::dbInst_destroy $cell
+    incr removed
+    if {[llength $inputs] == 1 && [lindex $inputs 0] ne "NULL"} { set tied [lindex $inputs 0] }
+  }
+}
+puts "Scan stitch: $count flops in $scan_chains chains, $removed tie cells and buffers removed"

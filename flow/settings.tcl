@@ -1,0 +1,104 @@
+# =====================================================================
+# settings.tcl : layout settings of sundance_scd, by stage
+# =====================================================================
+
+set design   sundance_scd
+set platform /opt/orfs/flow/platforms/asap7
+
+# ---------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_cells {fakeram7_256x256 fakeram_256x128 fakeram7_128x64}
+set slow_libs  {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                 SEQ_${vt}_SS_nldm_220123.lib} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach cell $sram_cells {
+  lappend slow_libs $platform/lib/NLDM/$cell.lib
+}
+
+# Cells kept out of every stage
+# The platform also bars SDF* and ICG*, which scan and clock gating need,
+# so its list is not taken over. Flops without a scan twin stay barred.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L
+              DFFASRHQNx1_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+set site            asap7sc7p5t
+set utilization     62.0
+set aspect_ratio    1.6
+# Cell area added to the scan netlist by repair, clock tree and hold
+# buffers, taken at the middle of the expected 8 to 24 %. The scan flops
+# themselves are counted exactly, from the twins below.
+set cell_growth     0.16
+# Part of that growth still to come once the design is placed
+set growth_after_placement 0.09
+set core_margin     2.16
+set channel_minimum 14.0
+
+# Macro rows, west to east
+# Each entry is a bank or line-store index and its orientation. R0 has
+# the pins on the west edge and MY on the east edge, so pairs face a
+# channel between them.
+set north_row {{ring 0 MY} {ring 1 R0} {ring 2 MY} {ring 3 R0} {ring 4 MY}
+               {ring 5 R0} {ring 6 MY} {ring 7 R0} {ring 8 MY}}
+set south_row {{line 0 MY} {line 1 R0} {ring 16 MY} {ring 15 R0} {ring 14 MY}
+               {ring 13 R0} {ring 12 MY} {ring 11 R0} {ring 10 MY} {ring 9 R0}}
+set macro_halo      2.0
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+# Scan twins
+# SDFH and SDFL have only QN, like the flops that synthesis is allowed
+# to use, so every register keeps its stored polarity.
+set scan_twin {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+  DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+  DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+
+# ---------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------
+set west_pins  {pix_* clk rst_n scan_en scan_in*}
+set east_pins  {res_* refresh_pulse scan_out*}
+set pin_layer  M4
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+set rail_width        0.018
+set row_pitch         0.54
+set m9_width          1.6
+set m9_spacing        1.0
+set m9_pitch          10.8
+# M8 runs along the rails, so a wide strap would hide the rails of the
+# other net from their stacks. Each M8 strap is kept narrow and centred
+# on a rail of its own net, and the pitch is a whole number of rail pairs.
+set m8_width          0.224
+set m8_pitch          [expr {20 * $row_pitch}]
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set place_density     0.60
+set slvt_limit        28.0
+set clock_wire_layer  M5
+
+# Scan chains
+set scan_chains       16
+set scan_strip        10.0
