@@ -26,3 +26,9 @@ define run_layout
 	  $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
+
+# ---------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------
+# Four-state event simulator; the testbench's own scripts read this line.
+SIM_CMD := poppy sim --threads 4 --timescale 1ns/1ps --top sundance_scd_tb
