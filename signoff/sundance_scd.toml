@@ -1,0 +1,39 @@
+# =====================================================================
+# sundance_scd.toml : sign-off configuration of the flat block
+# =====================================================================
+include = "signoff/sundance_scd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/sundance_scd.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sundance_scd_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/sundance_scd_scan_shift.sdc"]
+
+# Macros, with the project's own behavioral models
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement"

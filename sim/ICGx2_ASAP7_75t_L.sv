@@ -1,0 +1,21 @@
+// ============================================================================
+// ICGx2_ASAP7_75t_L.sv : behavioral model of the clock gate cell
+// ============================================================================
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

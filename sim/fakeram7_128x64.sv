@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_128x64.sv : behavioral model of the 128x64 macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [128];
+
+  // A cycle without ce_in leaves rd_out unknown, as the kit model does, so a
+  // capture that follows no read shows up as X.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
