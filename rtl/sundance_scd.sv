@@ -5,7 +5,7 @@
 module sundance_scd
   import scd_pkg::*;
 #(
-  parameter int INTRA_LANES = 6
+  parameter int INTRA_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

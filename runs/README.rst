@@ -1,0 +1,57 @@
+.. =====================================================================
+.. README.rst : table of layout and sign-off runs
+.. =====================================================================
+
+==================
+Sundance-SCD Runs
+==================
+
+Each run that decided something has a record in this folder. The table
+gives the stage each run reached and its figures. Timing is at the SS
+corner (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the macros
+and the 22 ps setup uncertainty. Placed timing uses ideal clocks.
+Cells are placed standard cells without taps and macros. Utilization
+counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - INTRA_LANES
+     - Synth cells
+     - Placed cells
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Core um
+     - Util %
+   * - `01 lanes <01_lanes.rst>`_
+     - 02476d9
+     - placement
+     - 6
+     - 97,854
+     - 105,420
+     - +5.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 429.41 x 268.38
+     - 59.91
+   * - `01 lanes <01_lanes.rst>`_
+     - 02476d9
+     - placement
+     - 2
+     - 80,896
+     - 87,923
+     - +31.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 419.04 x 261.90
+     - 60.24
