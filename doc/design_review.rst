@@ -12,12 +12,14 @@ Sundance-SCD Design Review
 The plan was reviewed against the requirements by working concrete
 cases through it. Each fault that was shown with a failing case is
 listed in the following table with its fix and the test or run that
-covers it. The status column says whether that test has been run on the
-design and passed.
+covers it. The status column gives the state of that test on the
+design: passed, open (not yet run), or run but not yet in CI. Bench
+runs are named by their plusargs in the testbench's run list, and all
+ten passed at commit eae23b5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 26 18 8
+   :widths: 6 30 8 24 24 8
 
    * - ID
      - Failing case
@@ -33,18 +35,20 @@ design and passed.
      - ``res_tready`` drives the output register's hold select directly.
        ``advance`` uses the registered copy, and a four-entry queue takes
        the beat produced during the one-cycle lag.
-     - bench runs with random backpressure, a directed run refusing in
-       single, consecutive and alternating cycles, and an assertion that
-       the result beat is stable while valid and not ready
-     - open
+     - ``test=narrow +ready=pattern`` (single, consecutive, alternating
+       and long refusals), the random backpressure runs
+       ``test=random_a +seed=1``, ``test=random_b +seed=2``,
+       ``test=edge_rows``, ``test=malformed`` and ``test=reset_mid``, with
+       the bench's check that a refused beat stays stable
+     - passed
    * - DR-2
      - Between frames ``advance`` stays high, so about 15,000 gated flops
        keep clocking and idle power is about 55% of full load.
      - high
      - Each clock gate's enable is ``advance`` and the group's registered
        busy flag, or the internal reset. Busy flags clear after the drain.
-     - idle against workload power on the routed layout, gated flop share
-       script
+     - idle against workload power on the routed layout, and the gated
+       flop share script, once the layout is routed
      - open
    * - DR-3
      - With a packet during frame f, the last strip of f is searched and
@@ -53,8 +57,8 @@ design and passed.
      - high
      - Every field that the search, strip logic and results use is
        latched with each strip and travels with it.
-     - bench run ``config_swap``
-     - open
+     - ``test=config_swap``
+     - passed
    * - DR-4
      - At 1920x1088 row 0 is always in bank 0, so the rows above the
        frame needed by banks 9 to 16 and the rows below it are in other
@@ -62,9 +66,10 @@ design and passed.
      - high
      - Two registered edge buses carry the windows of rows 0 and Hd - 1
        to every bank's window.
-     - bench runs ``edge_rows`` and ``workload`` (512x128 needs both
-       buses in one region), longer tests at 1920x1088 and 1280x720
-     - open
+     - ``test=edge_rows`` (512x320, the bank of row 0 moves by 3 each
+       frame) and ``test=workload`` (512x128 needs both buses in one
+       region), then longer tests at 1920x1088 and 1280x720
+     - bench part passed, longer tests open
    * - DR-5
      - A gap in the cycle after a macro read lets a free-running macro
        read again or drive X, so the capture register takes a wrong word.
@@ -72,9 +77,11 @@ design and passed.
      - Each macro's clock is behind the gate of the stage that drives its
        address, and a capture register loads only after a read issued
        while the stage advanced.
-     - bench run with a one-cycle gap after every beat position of a
-       block, and the random-gap runs
-     - open
+     - ``test=random_a +gaps=sweep`` (a one-cycle gap after every beat
+       position of a block), and the random-gap runs
+       ``test=random_a +seed=1``, ``test=random_b +seed=2`` and
+       ``test=malformed``
+     - passed
    * - DR-6
      - ``rst_n`` is sampled low and every flop clears one edge later, so
        the source completes a transfer that the cleared intake drops.
@@ -82,9 +89,9 @@ design and passed.
      - ``rst_n`` is registered twice. The first stage forces
        ``pix_tready`` and ``res_tvalid`` low, the second resets the rest,
        and ``pix_tready`` rises only after the second stage releases.
-     - bench run ``reset_mid`` with a beat offered in every cycle around
-       assertion and release
-     - open
+     - ``test=reset_mid``, with a beat offered in every cycle around
+       assertion and release and a second reset of the minimum length
+     - passed
    * - DR-7
      - At 7680 wide 120 region intra sums of 21 bits are open at once,
        with no storage planned for them.
@@ -100,9 +107,9 @@ design and passed.
      - medium
      - The project's own behavioral model of each macro is used in every
        simulation and named in the sign-off configuration.
-     - every bench run rewrites line-store and ring words over at least
-       two block rows and two frames
-     - open
+     - every bench run, each of which rewrites line-store and ring words
+       over at least two block rows and two frames
+     - passed
    * - DR-9
      - A core fixed at first placement ends at 63.7 to 66.0% utilization
        once cell area grows by 8 to 24% through scan, clock tree, repair
@@ -119,11 +126,30 @@ design and passed.
        arbitrates them.
      - high
      - Line reads and writes have priority. A region-sum read or write
-       waits in a request register until its macro has a free cycle, and
-       the sum that depends on it waits for it.
-     - directed unit test with every idle gap from 0 to 40 cycles between
-       two strips, and the random-gap bench runs
-     - open
+       waits in a request register until the line store has a free
+       cycle, and the sum that depends on it waits for it.
+     - directed test of the intra unit with every idle gap from 0 to 40
+       cycles between two strips of a 512x128 frame, and the random-gap
+       bench runs
+     - run, not yet in CI
+
+2. Open items
+=============
+
+The runs still to come are these:
+
+* DR-2 needs a routed layout, the idle run against ``test=workload``
+  for power, and the script that counts the flops behind clock gates.
+* DR-4 and DR-7 need the longer tests at 1920x1088, 1280x720 and
+  7680x128, which are not yet built or run.
+* DR-9 needs the floorplan check on the routed layout. On the placed
+  layout of Run 01 it projects 61.48% after routing.
+* DR-10 was run on the intra unit alone with six lanes. Every region
+  record and block cost matched, and at gaps of 14, 15 and 30 cycles a
+  sum access was held back for a line access. A copy of the line store
+  without the wait failed at gaps of 14 and 30 cycles. The test is
+  being added to the repository's tests, and it counts as covered once
+  it runs there.
 
 The platform's default list of cells not to use bars the scan flops and
 the clock gate cells. The flow lifts that bar, because scan and clock

@@ -21,11 +21,11 @@ strips of 64 lines, and for every strip it reports to rate control:
 The block is one clock domain (``clk``, 1.35 GHz) with a synchronous
 active-low reset (``rst_n``). Throughput is four samples a cycle, and
 one region search every 128 cycles. The port list, the configuration
-packet and the record layouts are given in the interface description
-(Sundance-SCD Interface, all sections). This document defines what the
-block computes and when.
+packet, the record layouts and the port timing are given in the
+interface description (Sundance-SCD Interface, all sections). This
+document defines what the block computes and when.
 
-Names used below:
+The symbols used below are listed in the following table.
 
 =============  ============================================================
 Symbol         Meaning
@@ -36,7 +36,7 @@ L_s            lines in strip s: 64, or H - 64 (S - 1) for the last strip
 Wd, Hd         decimated width W / 16 and decimated height 4 S
 Nr             regions in a strip, W / 64
 Wb             blocks in a block row, W / 8
-N_lanes        the parameter ``INTRA_LANES`` (2 to 8)
+N_lanes        the parameter ``INTRA_LANES`` (2 to 8, default 2)
 f              frame number, counted from 0 after reset
 =============  ============================================================
 
@@ -58,10 +58,12 @@ left to right. Each block is 16 beats, and beat 2y + h of a block
 carries row y, columns 4h to 4h + 3 of the block, with column 4h in
 the lowest sample. A strip is therefore W x L_s / 4 beats.
 
-The block counts beats. The last beat of every strip must carry
-``pix_tlast``, and no other luma beat may. A frame starts with the first
-luma beat after reset or after the last beat of the previous frame, and
-ends with the last beat of its last strip.
+The block counts beats against the active frame size. The last beat of
+each strip must carry ``pix_tlast``, and no other luma beat may. A
+frame starts with the first luma beat after reset or after the last
+beat of the previous frame, and ends with the last beat of its last
+strip. A strip that is cut short by a reset gives no record, and the
+frame number counts only frames started since the last reset.
 
 2.2 Configuration packets
 -------------------------
@@ -69,34 +71,45 @@ ends with the last beat of its last strip.
 A configuration packet is a run of beats with ``pix_tuser`` high, ended
 by the first of them that has ``pix_tlast`` high. Luma beats may stand
 between the beats of a packet and do not affect it. A packet is valid
-when it has exactly two beats and its fields are in range. A valid
+when it has two beats and its width and height are in range. A valid
 packet is copied into the shadow configuration when its last beat is
-accepted. The shadow configuration is copied into the active
-configuration at each frame start, so a packet that is complete before
-the first luma beat of frame f applies from frame f on. The fields,
-their ranges and reset values are in the interface description.
+accepted, and the shadow configuration is copied into the active
+configuration at each frame start.
+
+Packets and frame starts take effect in stream order. A packet whose
+last beat is accepted before the first luma beat of frame f applies
+from frame f on. This includes frame 0: a packet completed after reset
+and before the first luma beat applies to frame 0, which otherwise uses
+the reset values. A reset clears the shadow configuration to the reset
+values and discards a packet that is partly received. The fields,
+their ranges and reset values are in the interface description
+(Sundance-SCD Interface, section 2).
 
 2.3 Errors
 ----------
 
 Errors never stop the block. Each is counted in a 4-bit counter that
-saturates at 15 and is cleared only by reset:
+saturates at 15 and is cleared only by reset. The counted events are
+listed in the following table.
 
 ==================  =====================================================
 Counter             Counted event
 ==================  =====================================================
-packet errors       a packet of other than two beats, counted at its last
-                    beat; the packet is discarded
-size errors         a two-beat packet whose width or height is out of
-                    range; the whole packet is discarded
-framing errors      a luma beat with ``pix_tlast`` where the strip does
-                    not end, or the last beat of a strip without it
+packet errors       the last beat of a packet of one beat or of three or
+                    more beats (the packet is discarded, whatever its
+                    fields hold)
+size errors         the second beat of a two-beat packet whose width or
+                    height is out of range (one count even when both are,
+                    and the packet is discarded)
+framing errors      a luma beat whose ``pix_tlast`` differs from the
+                    strip end given by the beat counters
 ==================  =====================================================
 
-A framing error does not move the block's counters, which follow the
-active frame size. Every strip record carries the three counts as they
-stand after the strip's last luma beat has been accepted, with every
-earlier beat of the stream counted.
+A framing error does not move the beat counters. Every strip record
+carries the three counts after the strip's last luma beat and every
+earlier beat of the stream, so a framing error on that beat is
+included, and a packet that ends after it is counted in the next strip
+record.
 
 3. Decimation
 =============
@@ -110,7 +123,7 @@ strip, the row y = 4 s + r is
   D(y, x) = (sum + 128) >> 8;
 * for r >= n_s, a copy of row 4 s + n_s - 1.
 
-Every row, copies included, is written into the reference ring.
+All rows, copies included, are written into the reference ring.
 
 4. Reference ring
 =================
@@ -123,13 +136,18 @@ row form word (P div 17) x 15 + w of the bank, with column 32 w + i in
 bits 8 i + 7 to 8 i. Any 17 consecutive positions fall in 17 different
 banks, also across the wrap, because 289 = 17 x 17.
 
-Frame f - 1 is the reference of frame f when both have the same W and
-H and no reset came between them. The reference is invalid for the
-first frame after reset and for the first frame after a change of size.
+Frame f - 1 is the reference of frame f when a frame has started since
+reset and it has the same W and H as frame f. A packet that repeats the
+current size therefore keeps the reference, and so does a size that
+changes and changes back before the next frame starts. The reference is
+invalid for the first frame after reset and for the first frame of a
+new size.
+
 A row of frame f overwrites the row of frame f - 1 that lies 289 - Hd
-rows below it, which is at least 17 rows below, while the search of a
-strip needs reference rows at most 11 rows below its first row. The
-ring contents are not reset.
+rows above it, which is at least 17 rows above because Hd is at most
+272. The search of a strip reads reference rows from 8 rows above its
+first row to 11 rows below it, so no row is overwritten before its last
+read. The ring contents are not reset.
 
 5. Region search
 ================
@@ -139,16 +157,16 @@ ring contents are not reset.
 
 Region R of strip s covers the decimated samples cur(i, j) = D_f(y0 + i,
 x0 + j) with y0 = 4 s, x0 = 4 R and i, j from 0 to 3. The reference
-sample is the previous frame's, with edges replicated:
+sample is the previous frame's, with edges replicated::
 
   ref(y, x) = D_f-1(min(max(y, 0), Hd - 1), min(max(x, 0), Wd - 1))
 
-For each offset dx from -32 to 31 and dy from -8 to 8,
+For each offset dx from -32 to 31 and dy from -8 to 8::
 
   SAD(dx, dy) = sum over i, j of | cur(i, j) - ref(y0 + i + dy, x0 + j + dx) |
 
-The result is the offset with the smallest key {SAD, |dx| + |dy|,
-dy + 8, dx + 32}, compared as one unsigned number with SAD most
+The result is the offset with the smallest key
+``{SAD, |dx| + |dy|, dy + 8, dx + 32}``, compared as one unsigned number with SAD most
 significant. A tie in SAD therefore goes to the smallest offset, and
 then to the first in raster order. The best SAD fits 12 bits.
 
@@ -159,11 +177,11 @@ is replaced by SAD = 0, dx = 0 and dy = 0 in the region record.
 ------------
 
 The search of region R starts when its last decimated sample, D(y0 + 3,
-x0 + 3), exists, which is in the strip's last block row, and takes
-exactly 128 cycles of ``advance``. The loop order is k (eight groups of
-eight horizontal offsets, 16 cycles each), then the current row i (4
-cycles each), then the current column j. In each cycle cur(i, j) is
-broadcast to the 136 SAD units. Unit (b, c) adds
+x0 + 3), exists, which is in the strip's last block row, and takes 128
+cycles of ``advance``. The loop order is k (eight groups of eight
+horizontal offsets, 16 cycles each), then the current row i (4 cycles
+each), then the current column j. In each cycle cur(i, j) is broadcast
+to the 136 SAD units. Unit (b, c) adds::
 
   | cur(i, j) - ref(y0 + i + dy, x0 + j - 32 + 8 k + c) |
 
@@ -179,8 +197,26 @@ reference, which can be in any bank. Two registered edge buses carry
 the windows of those two rows to every bank, and each bank selects its
 own window, the top bus or the bottom bus.
 
-At the full input rate region R + 1 is ready 128 cycles after region R,
-so the array has no idle cycle in a strip's last block row.
+A region passes through the stages given in the following table. Cycle
+C is the cycle in which the decimation presents the region, and every
+count is of cycles with ``advance`` high.
+
+=============  ==================  ==============================================
+Stage          Cycles              Action
+=============  ==================  ==============================================
+Pending        C                   region taken, ring bases split into row and bank
+Prepared       C + 1               positions added modulo 289, edge banks found
+Sequencer      C + 4 to C + 131    sequencer cycles 0 to 127 (bank reads)
+Array          C + 10 to C + 137   array cycles 0 to 127 (SAD accumulation)
+Reduction      C + 139 to C + 149  readout of the last group, two tree stages, best key
+Result         C + 150             result presented to the strip logic
+=============  ==================  ==============================================
+
+A region presented 128 cycles after the previous one enters the
+sequencer with no idle cycle, so the array has no idle cycle in a
+strip's last block row at the full input rate. A region presented later
+starts from idle with the same latency. One region can wait in the
+pending register and one in the prepared register.
 
 6. Intra costing
 ================
@@ -212,12 +248,24 @@ for a luma block with nTbS = 8 and a bit depth of 8:
 Lane l, for l from 0 to N_lanes - 1, computes mode m_l of the list
 planar (0), DC (1), 26, 10, 18, 2, 34, 22.
 
+The substitution process has these consequences, which the reference
+model follows:
+
+* In column 0 below the first block row, p[0][-1] fills the corner and
+  the whole left column, including the bottom-left samples.
+* In the first block row, except column 0, p[-1][7] fills the
+  bottom-left samples, and p[-1][0] fills the corner and the whole top
+  row.
+* In the last block column the top-right samples repeat p[7][-1].
+* Mode 22 extends its reference through the inverse angle and reads
+  p[-1][9], a bottom-left sample, which carries its substituted value.
+
 6.2 Block cost
 --------------
 
 For each lane the residual is e(x, y) = sample(x, y) - pred(x, y). Its
 8x8 Hadamard transform is T = H e H, with H the 8x8 Hadamard matrix of
-entries +1 and -1 (any row order), and
+entries +1 and -1 (any row order), and::
 
   SATD = (sum of |T(u, v)| + 2) >> 2
 
@@ -233,7 +281,7 @@ overflow). The strip intra sum is the sum of all block costs of the
 strip, saturated at 2^24 - 1.
 
 Region sums stay open until the strip's last block row. They are kept
-in the line store, as section 10.2 describes.
+in the line store, as section 10.3 describes.
 
 7. Strip logic
 ==============
@@ -241,21 +289,22 @@ in the line store, as section 10.2 describes.
 7.1 Sums and refresh
 --------------------
 
-The strip inter sum is the sum of the best SADs of the strip's regions,
-saturated at 2^24 - 1, and is 0 when the frame has no reference. With
-the weights and threshold of the strip's configuration, the refresh
-flag is
+The strip inter sum is the sum of the best SADs of the strip's regions
+(at most 120 sums of 12 bits, so it cannot reach 2^24), and is 0 when
+the frame has no reference. With the weights and threshold of the
+strip's configuration, the refresh flag is::
 
   refresh = (no reference) or (w_inter x inter_sum > w_intra x intra_sum + threshold)
 
-computed without overflow (33 bits on the right).
+with the threshold taken as unsigned and the right-hand side computed
+in 33 bits without overflow.
 
 7.2 Budget offset
 -----------------
 
-The strip cost is the strip intra sum. The cost of every strip of the
-frame is kept for the next frame (68 strips at most). When frame f has a
-reference, strip s of frame f has
+The strip cost is the saturated strip intra sum. The cost of every
+strip of the frame is kept for the next frame (68 strips at most).
+When frame f has a reference, strip s of frame f has::
 
   delta  = clamp(cost_f(s) - cost_f-1(s), -2^23, 2^23 - 1)
   p      = delta x gain                       (gain: 16 bits signed)
@@ -280,11 +329,12 @@ frame, so a change at that frame start does not reach it.
 
 For each strip the block sends its Nr region records in region order,
 then its two-beat strip record. Strips follow each other in stream
-order. The layouts are in the interface description.
+order. The layouts are in the interface description (Sundance-SCD
+Interface, section 3).
 
-``refresh_pulse`` is a register. It is high for one cycle, the first
-cycle in which the first beat of a strip record with the refresh flag
-set is presented on ``res_tdata`` with ``res_tvalid`` high.
+The refresh flag of each strip record is also given on
+``refresh_pulse``, with the timing that the interface description gives
+(Sundance-SCD Interface, section 1.2).
 
 9. Flow control and latency
 ===========================
@@ -293,20 +343,27 @@ set is presented on ``res_tdata`` with ``res_tvalid`` high.
 ----------------
 
 Every pipeline stage holds while the stage enable ``advance`` is low.
-``advance`` is computed in one gate level from registers, and is low
-in the cycle after one of these conditions:
+``advance`` is computed in one gate level from two registers, and is
+low in the cycle after one of these conditions:
 
-* a strip is partly received and no luma beat is ready for the first
-  stage (an input gap);
+* the beat bus holds a beat that is not the last of its strip and no
+  further luma beat is queued (an input gap inside a strip);
 * ``res_tvalid`` was high and ``res_tready`` low (a refused result).
 
 Between strips, when the intake holds no partial strip, the stages
 behind it drain without input, so a gap between strips never delays a
-record.
+record. Inside a strip, each missing luma beat costs one cycle with
+``advance`` low, whether the source sent nothing or a configuration
+beat.
 
-``pix_tready`` is a register. A two-entry skid buffer takes the beat
-that arrives in the cycle in which ``pix_tready`` falls. The block
-accepts configuration beats while the luma pipeline holds.
+Accepted luma beats pass through a three-entry queue in front of the
+beat bus. At the full rate one entry is in use, and the other two take
+the beats that arrive after the stages hold and before the registered
+``pix_tready`` falls. ``pix_tready`` is set for the next cycle when the
+queue, counted after the current edge, and the current ``pix_tready``
+add up to two at most. Configuration beats do not enter the queue and
+are decoded while the stages hold, but they are accepted during a hold
+only while the queue has that room.
 
 The output register is not behind ``advance``. It holds its beat when
 the ``res_tready`` pin is low, and a four-entry queue in front of it
@@ -321,6 +378,33 @@ beat in every cycle (four samples a cycle), and the last beat of each
 strip record is transferred within 192 cycles of the edge that accepts
 the strip's last luma beat.
 
+The path of a strip's last beat through the units is given in the
+following table. Edge A accepts the strip's last luma beat, and the
+figures hold for a full strip with no gap and no refused result.
+
+===============  ====================================================  ==========  ===========
+Unit             Step                                                  Edges       Edge reached
+===============  ====================================================  ==========  ===========
+Intake           port register, beat queue, beat bus                   2           A + 2
+Decimation       beat sum, 16x8 sum, last mean and region presented    3           A + 5
+Region search    region presented to result presented (section 5.2)    150         A + 155
+Strip logic      result queue, pairing, finishing steps, record beats  11          A + 166
+Results          queue bypass into the output register                 1           A + 167
+Result port      transfer of the strip record's last beat              1           A + 168
+===============  ====================================================  ==========  ===========
+
+A short last strip adds one edge in the decimation for each copied
+row, three at most (n_s = 1). The intra sum of a strip's last region is
+ready about 50 cycles after the strip's last beat, well before its
+search result, so intra costing does not add to the latency. The strip
+logic needs strip ends of one frame to be at least 68 cycles apart
+after the frame's last strip, which holds because a strip is at least
+2,048 beats.
+
+The sustained run of the testbench (``test=workload``, three gap-free
+512x128 frames) measures 4.0 samples a cycle and a worst strip latency
+of 168 cycles at commit eae23b5, a margin of 24 cycles.
+
 10. Memories and fixed schedules
 ================================
 
@@ -331,6 +415,8 @@ Every macro is single-port and sits behind a wrapper that only maps
 pins. Each macro's clock is the gated clock of the stage that drives
 its address, so a stall holds the read data, and a capture register
 loads only on the edge after a read issued while its stage advanced.
+No access is arbitrated. Each schedule below follows position or phase
+counters. The macros are listed in the following table.
 
 =====================  =====  ==================================================
 Macro                  Count  Use
@@ -340,43 +426,229 @@ Macro                  Count  Use
 ``fakeram7_128x64``    1      16x8 half sums of decimation, four 16-bit a word
 =====================  =====  ==================================================
 
-10.2 Line store
+10.2 Reference ring
+-------------------
+
+The search sequencer counts {k, i, phase}, with four phases a row step.
+Every bank access is decided one cycle ahead from the bank's own
+address register, and the access cycles of a row step are given in the
+following table.
+
+=====  ============================================================  ========================================
+Phase  Access                                                        Banks
+=====  ============================================================  ========================================
+0      read of the high word (window word + 1) of the step           banks of a real row, when the window
+                                                                     reaches that word
+1      read of the low word of the step                              banks of a real row
+2      read of one current row (steps 0 to 3 of the region)          one bank
+3      row writes                                                    every bank with a pending write
+=====  ============================================================  ========================================
+
+While no region runs, every cycle is a write slot, and a bank never
+reads and writes in one cycle. Banks whose row lies above or below the
+frame read nothing and take an edge bus instead.
+
+Decimated samples are registered once in the ring and placed in their
+lane of a one-word write buffer. The bank of the sample's row then has
+a pending write, and the whole buffer word is written at that bank's
+next write slot, within six cycles of the sample (three while idle).
+Lanes not yet filled for this row hold older samples, which the row's
+later writes replace and the column clamp never reads. The copies of a
+short strip's last row share their word and data, so they are written
+to their banks in the same slot. The buffer holds one word, so samples
+of different words must be at least seven cycles apart, which the
+decimation meets with 32 beats between columns.
+
+All samples presented up to cycle C of a region (section 5.2) are
+written before its sequencer cycle 0. The current rows are therefore
+read back from the ring, in phase 2 of row steps 0 to 3, and reach the
+broadcast register one row step later. This also holds for row 3 and
+for the copy rows of a short strip.
+
+10.3 Line store
 ---------------
 
 The line store holds the bottom row of the last block row received.
 Columns 16 g to 16 g + 15 form group g, kept in macro g mod 2 at address
-g div 2 (addresses 0 to 239 at the widest frame). A block reads its top,
-top-right and top-left samples from two neighboring groups, which are
-in different macros, in one cycle. A group is written back once both of
-its blocks are complete. The top-left sample of a block is kept from
-the previous block's read, because that block has already overwritten
-it.
+g div 2 (addresses 0 to 239 at the widest frame). The line accesses
+follow the beat counter. With E0 the edge that takes beat 0 of block bx
+off the beat bus and t the edge that takes its beat 15, the schedule is
+given in the following table.
+
+=========  ===========================================================
+Edge       Access
+=========  ===========================================================
+E0         read request for groups bx div 2 and bx div 2 + 1
+E0 + 1     both macros read (one group each, since g and g + 1 differ
+           in parity)
+E0 + 2     top and top-right samples captured, the corner kept from
+           the previous capture
+t + 1      for odd bx, group bx div 2 written with row 7 of blocks
+           bx - 1 and bx
+=========  ===========================================================
+
+A line read and a line write never fall in the same cycle. The corner
+p[-1][-1] of an even block is sample 15 of the group that the previous
+block has just written back, so it is taken from the previous block's
+capture.
 
 The open region intra sums are kept in addresses 240 to 255 of both
-macros, six 21-bit sums a word: sum R is in word R div 6 (macro (R div 6)
-mod 2, address 240 + R div 12), bits 21 (R mod 6) + 20 to 21 (R mod 6).
-Each region and block row makes one read-modify-write of its word.
+macros, six 21-bit sums a word: sum R is in word R div 6 (macro
+(R div 6) mod 2, address 240 + R div 12), bits 21 (R mod 6) + 20 to
+21 (R mod 6). Each region and block row makes one read of its word,
+and one write back except in the strip's last block row, which sends
+the finished sum to the strip logic instead. The first block row
+ignores the word it reads and opens the sum afresh.
 
-10.3 Half sums
+A region-sum read or write waits in a request register and is issued
+only in a cycle with no line read or line write on either macro, so
+the line accesses keep their fixed cycles. The write waits for its own
+read. The read data is captured on the next edge, and the sum that
+depends on it is added only after that. One sum access is open at a
+time, and region updates are at least 128 cycles apart. The rule is
+needed because some idle gaps between two strips put the old strip's
+last sum access in the cycle of a line access of the next strip.
+
+10.4 Half sums
 --------------
 
-Block row 2 r of a strip leaves the 16x8 sums of decimated row r, four
-16-bit sums a word, in the 128x64 macro (word x div 4 for column x, 120
-words at the widest frame). Block row 2 r + 1 reads them back and
-completes the means.
+Decimated row r of a strip is formed from block rows 2 r and 2 r + 1.
+In block row 2 r each column pair (blocks 2 x and 2 x + 1) writes word
+x div 4 of the 128x64 macro two edges after its last beat leaves the
+bus, with its 16x8 sum (already holding the rounding constant 128)
+shifted in at the top of the word. Only the fourth write of a word
+(x mod 4 = 3) leaves all four sums in place, and it comes before any
+read of that word. In block row 2 r + 1 the word is read when beat 0 of
+block 2 x leaves the bus and captured on the next edge, and the mean is
+formed when the pair completes. Reads and writes are in different block
+rows, so they never meet. At the widest frame 120 words are used.
 
 11. Reset
 =========
 
 ``rst_n`` is sampled on the rising edge of ``clk`` and registered twice.
-The first stage forces ``pix_tready`` and ``res_tvalid`` low. The second
-stage resets every other register that controls the flow, and opens
-every clock gate while it is asserted. Memory contents, datapath
-registers and the previous frame's strip costs are not reset, and the
-reference is marked invalid.
+The first stage forces ``pix_tready``, ``res_tvalid``, ``res_tlast`` and
+``refresh_pulse`` low. The second stage, the internal reset, resets
+every register that controls the flow, and opens every clock gate in
+front of such a register while it is asserted. Memory contents,
+datapath registers and the previous frame's strip costs are not reset,
+and the reference is marked invalid. The edge-by-edge timing at the
+ports and the minimum length are given in the interface description
+(Sundance-SCD Interface, section 4).
 
-The minimum reset is four consecutive rising edges with ``rst_n`` low.
-After ``rst_n`` is sampled high, ``pix_tready`` rises at the second
-following edge, and the block then starts a new frame with the
-configuration's reset values. Beats that were accepted before the
-reset took hold, and records not yet transferred, are discarded.
+A reset discards the partial strip and the partial packet, the shadow
+configuration and every record not yet transferred. Error counters,
+the frame number and the ring base restart at 0, and the first luma
+beat after reset starts frame 0 with no reference.
+
+12. Floorplan and clocking
+==========================
+
+12.1 Core and die
+-----------------
+
+The outline is a 1.6:1 rectangle at 62% utilization, counting standard
+cells, taps and macros over the core area. The core is sized from the
+synthesized netlist for the routed cell area, with every flop counted
+as its scan twin. The figures below come from the placement run of
+commit 02476d9 with two intra lanes (Sundance-SCD Runs, Run 01), and
+the derivation is given in the following table.
+
+==================================================  ==============
+Item                                                Value
+==================================================  ==============
+Macro area (17 + 2 + 1 macros)                      50,651 um2
+Synthesized cell area, flops as scan twins          14,395 um2
+Growth allowance through repair, tree and hold      16%
+Routed area estimate                                67,349 um2
+Tap allowance, estimated from the row count         about 700 um2
+Core area at 62%                                    109,750 um2
+Core, 970 rows of 0.27 um, width snapped to sites   419.04 x 261.90 um
+Die, with a 2.16 um margin on each side             423.36 x 266.22 um
+==================================================  ==============
+
+The 16% allowance is the middle of the growth of 8 to 24% expected from
+the scan netlist to routing. The same run placed the cells at 60.24%
+utilization and projects 61.48% once routed, with the 9% of growth
+still to come after placement. The core is set again after the first
+routed run and then frozen.
+
+12.2 Macros
+-----------
+
+The macros keep their pins on one vertical edge, west in R0 and east
+in MY, and stand in two rows along the north and south core edges with
+a 2 um halo. Facing pin edges share a channel, and each row divides the
+width it leaves over evenly between its channels. The rows are given in
+the following table.
+
+=========  ===================================================  ========  =========
+Row        Macros, west to east                                 Channels  Width
+=========  ===================================================  ========  =========
+North      ring banks 0 to 8, in facing pairs 0-1, 2-3, 4-5,     5         23.96 um
+           6-7, with bank 8 facing the east edge
+South      line store 0 and 1 as a facing pair, then ring       5         23.92 um
+           banks 16 to 9 in facing pairs 16-15 to 10-9
+=========  ===================================================  ========  =========
+
+Each bank's capture register, window and SAD row are placed in its
+channel, next to its pins. The ring order runs along the north row and
+back along the south row, so accumulator neighbors are in the same or
+the next channel, except banks 8 to 9 and 16 to 0, which cross the
+center band. The half-sum macro (R0) stands on the east line-store
+macro, with its pins toward the intake. The center band, 93.9 um high
+between the rows, holds the port registers and intake in the west, the
+ring control, edge buses and reduction in the middle, and the strip
+logic and results in the east.
+
+12.3 Pins and power
+-------------------
+
+The pixel stream, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on
+the west edge, and the result stream, ``refresh_pulse`` and
+``scan_out`` on the east edge, all on M4 within the center band (171
+pins). Signals route on M2 to M7 and the clock on M4 to M7.
+
+M8 and M9 carry power only. The M9 straps are 1.6 um wide with a VDD
+and VSS pair every 10.8 um. The M8 straps are 0.224 um wide, each
+centered on an M1 rail of its own net, every 20 rows (10.8 um), because
+a wider strap along the rails would hide the other net's rails from
+their via stacks. The stacks run from the M1 and M2 rails to M9 at a
+cut pitch of 0.114 um, and from M9 to the macros' M4 supply bars.
+
+12.4 Clock gating and scan
+--------------------------
+
+One clock tree serves the block. Clock gates (ICG cells with ``SE``
+tied to ``scan_en``) are placed per stage group, and the two-lane
+netlist of Run 01 holds 166 of them. The groups are listed in the
+following table.
+
+=======================  =====  ====================================================
+Unit                     Gates  Groups
+=======================  =====  ====================================================
+Intake                   6      port data (``pix_tvalid``), decode, 3 queue entries,
+                                beat bus
+Configuration            3      shadow, active, bus context
+Decimation               2      stage with the half-sum macro, strip context
+Intra costing            5      line store with its macros, references, 2 lanes,
+                                cost
+Region search            142    control, 4 current rows, ring with its macros,
+                                32 write lanes, 17 captures, 3 per window, 2 per
+                                SAD row, edge buses, reduction
+Strip logic              3      stage, context, cost ring
+Results                  5      4 queue entries, output register
+=======================  =====  ====================================================
+
+Each gate's enable is ``advance`` with the group's own busy condition,
+or the internal reset, so an empty pipe stops its clocks. Registers that
+load only on an event, such as the queue entries, the configuration and
+the output register, are gated by that event instead. The share of
+flops behind a gate is not measured yet.
+
+Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
+twins after the floorplan and stitched by location after global
+placement, in horizontal bands of 10 um taken west to east and back.
+Run 01 gave 16 chains of 1,433 to 1,434 flops. The scan flops have only
+an inverted output, so each link inverts the shifted value. The clock
+tree, hold repair and routing have not been run yet.
