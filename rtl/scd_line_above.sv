@@ -103,9 +103,14 @@ module scd_line_above (
 
   logic [127:0] write_row_q;
 
+  // The word is decoded rather than written through a variable part-select.
+  // Yosys turns that select into a shift by a negative amount, and Verilator
+  // reads the netlist it writes back as zero for every word but the first.
   always_ff @(posedge gclk) begin
     if (lb_valid && lb_beat[3:1] == 3'd7)
-      write_row_q[64 * lb_bx[0] + 32 * lb_beat[0] +: 32] <= lb_data;
+      for (int word = 0; word < 4; word++)
+        if ({lb_bx[0], lb_beat[0]} == 2'(word))
+          write_row_q[32 * word +: 32] <= lb_data;
   end
 
   // ==========================================================================
