@@ -58,7 +58,9 @@
       "+test=reset_mid",
       "+test=narrow",
       "+test=narrow +ready=pattern",
-      "+test=random_a +gaps=sweep"
+      "+test=random_a +gaps=sweep",
+      "+test=ring_wrap +gaps=strips",
+      "+test=pan +gaps=dense"
     ],
     "timescale": "1ns/1ps"
   },

@@ -386,6 +386,54 @@ def case_long_7680():
     return stream.beats, "2 x 7680x128", "widest frame, 120 regions, intra sum and delta saturate"
 
 
+def case_ring_wrap():
+    # Hd = 68 is a multiple of 17, so frame 1 finds row 0 of its reference
+    # in bank 0 and the bottom edge row in bank 16.
+    stream = Stream(109)
+    stream.packet(model.Config(width=512, height=1040, w_intra=1, w_inter=24, shift=10,
+                               threshold=60000, gain=200))
+    tall = Scene(16, 512, 1040, step=(16, -32), object_step=(32, 16))
+    stream.frame(tall.frame(0))
+    stream.frame(tall.frame(1))
+
+    # Binary noise between two flat frames saturates the strip intra sum
+    # and drives the cost delta past both clamps.
+    stream.packet(model.Config(width=1536, height=128, w_intra=1, w_inter=1, shift=9,
+                               threshold=0, gain=1))
+    stream.frame(np.full((128, 1536), 77, dtype=np.uint8))
+    stream.frame((stream.rng.integers(0, 2, (128, 1536)) * 255).astype(np.uint8))
+    stream.frame(np.full((128, 1536), 180, dtype=np.uint8))
+
+    stream.packet(model.Config(width=512, height=128))
+    stream.frame(Scene(17, 512, 128).frame(0))
+
+    # Frame 10 of the 512x144 run starts at ring row 288, so its rows and
+    # the reference of frame 11 cross the end of the ring.
+    stream.packet(model.Config(width=512, height=144, w_intra=1, w_inter=24, shift=10,
+                               threshold=20000, gain=-600))
+    scene = Scene(14, 512, 144, step=(8, 24), object_step=(8, -16))
+    for number in range(12):
+        stream.frame(scene.frame(number))
+    return (stream.beats, "2 x 512x1040, 3 x 1536x128, 512x128, 12 x 512x144",
+            "ring wraps, Hd = 68, intra sum and cost delta saturate")
+
+
+def case_pan():
+    stream = Stream(110)
+    stream.packet(model.Config(width=1024, height=128, w_intra=1, w_inter=8, shift=10,
+                               threshold=5000, gain=300))
+
+    # The whole frame moves left by 96 samples, so the best offset is dx = 6
+    # everywhere. In regions 6 and 7 that window spans two ring words.
+    rng = np.random.default_rng(15)
+    width = 1024 + 96 * 5
+    canvas = 0.5 * smooth_noise(rng, 128, width, 8) + 0.5 * rng.integers(0, 256, (128, width))
+    canvas = np.clip(1.5 * (canvas - 128) + 128, 0, 255).astype(np.uint8)
+    for number in range(5):
+        stream.frame(canvas[:, 96 * number:96 * number + 1024])
+    return stream.beats, "5 x 1024x128", "uniform pan, best windows across two ring words"
+
+
 CASES = {
     "workload":    case_workload,
     "random_a":    case_random_a,
@@ -395,6 +443,8 @@ CASES = {
     "malformed":   case_malformed,
     "reset_mid":   case_reset_mid,
     "narrow":      case_narrow,
+    "ring_wrap":   case_ring_wrap,
+    "pan":         case_pan,
 }
 
 LONG_CASES = {

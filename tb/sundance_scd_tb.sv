@@ -20,6 +20,7 @@ module sundance_scd_tb;
   localparam int LATENCY_CYCLES      = 192;
   localparam int DRAIN_CYCLES        = 600;
   localparam int ERROR_LIMIT         = 8;
+  localparam int STRIP_GAP_LIMIT     = 40;
 
   // The port can still complete a transfer at the first two edges that
   // sample rst_n low, because the first reset stage acts through a
@@ -82,6 +83,7 @@ module sundance_scd_tb;
   string       exp_path;
   string       load_error;
   int          seed;
+  int          power_on_edges;
   real         period_ns;
   bit          started = 1'b0;
 
@@ -222,14 +224,18 @@ module sundance_scd_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.74;
+    if (!$value$plusargs("reset_edges=%d", power_on_edges))
+      power_on_edges = POWER_ON_EDGES;
     if (!$value$plusargs("gaps=%s", gap_mode))
       gap_mode = default_gaps(test_name);
     if (!$value$plusargs("ready=%s", ready_mode))
       ready_mode = default_ready(test_name, gap_mode);
-    if (!(gap_mode inside {"none", "random", "sweep"}))
+    if (!(gap_mode inside {"none", "random", "sweep", "strips", "dense"}))
       reject({"unknown gap pattern ", gap_mode});
     if (!(ready_mode inside {"always", "random", "pattern"}))
       reject({"unknown backpressure pattern ", ready_mode});
+    if (power_on_edges < MINIMUM_EDGES)
+      reject($sformatf("a reset of %0d edges is below the minimum of %0d", power_on_edges, MINIMUM_EDGES));
 
     if (load_error == "")
       load_case();
@@ -237,9 +243,13 @@ module sundance_scd_tb;
       $display("BENCH FAIL: %s", load_error);
       $finish;
     end else begin
-      $display("test %s: %0d stream lines, %0d result beats, %0d segment(s), gaps %s, ready %s, seed %0d, period %0.3f ns",
-               test_name, stream_lines, record_beats, segments, gap_mode, ready_mode, seed, period_ns);
+      $display("test %s: %0d stream lines, %0d result beats, %0d segment(s), gaps %s, ready %s, seed %0d, period %0.3f ns, reset %0d edges",
+               test_name, stream_lines, record_beats, segments, gap_mode, ready_mode, seed, period_ns, power_on_edges);
 
+      // From a random start the design's internal reset is itself random
+      // until rst_n has passed both reset stages, so its assertions are
+      // held off until the third edge that samples rst_n low.
+      $assertoff;
       {pix_tuser, pix_tlast, pix_tdata} = stream[0][65:0];
       pix_tvalid = 1'b1;
       started    = 1'b1;
@@ -272,6 +282,7 @@ module sundance_scd_tb;
   int          stream_index           = 0;
   int          gap_remaining          = 0;
   int          luma_index             = 0;
+  int          strips_sent            = 0;
 
   // result stream
   int          out_segment            = 0;
@@ -336,7 +347,7 @@ module sundance_scd_tb;
                luma_offered == 0 ? 0.0 : 4.0 * real'(luma_taken) / real'(luma_offered));
       $display("FIGURE strip_latency_cycles %0d", worst_latency);
     end
-    $display("FIGURE cycles %0d", last_result_cycle - POWER_ON_EDGES);
+    $display("FIGURE cycles %0d", last_result_cycle - power_on_edges);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -389,6 +400,7 @@ module sundance_scd_tb;
       if (low_edges == MINIMUM_EDGES)
         x_armed = 1'b1;
       if (low_edges == QUIET_LOW_EDGE) begin
+        $asserton;
         if (reset_seen)
           $display("reset at cycle %0d: %0d of %0d result beats of segment %0d received before it",
                    cycle, record_index - record_start[out_segment],
@@ -557,7 +569,7 @@ module sundance_scd_tb;
   // ===================================================================
   // Input stream
   // ===================================================================
-  function automatic int next_gap(bit luma);
+  function automatic int next_gap(bit luma, bit strip_end);
     int draw;
     int block;
     case (gap_mode)
@@ -582,6 +594,15 @@ module sundance_scd_tb;
         block = luma_index >> 4;
         return ((luma_index & 15) == ((block + (block >> 3)) & 15)) ? 1 : 0;
       end
+      // A one-cycle gap after 40% of the luma beats, so that nearly every
+      // row step of a search meets a stall in each of its four phases.
+      "dense":
+        return (luma && $urandom_range(99, 0) < 40) ? 1 : 0;
+      // Idle cycles only after the last beat of a strip, counting up from
+      // 0 to 40 and over again, so that the next strip's first line reads
+      // meet every cycle of the old strip's region sum accesses (DR-10).
+      "strips":
+        return strip_end ? strips_sent % (STRIP_GAP_LIMIT + 1) : 0;
       default:
         return 0;
     endcase
@@ -589,12 +610,16 @@ module sundance_scd_tb;
 
   task automatic note_accepted();
     bit luma;
-    luma = !stream[stream_index][65];
-    if (luma && stream[stream_index][64])
+    bit strip_end;
+    luma      = !stream[stream_index][65];
+    strip_end = luma && stream[stream_index][64];
+    if (strip_end)
       strip_end_cycles.push_back(cycle);
-    gap_remaining = next_gap(luma);
+    gap_remaining = next_gap(luma, strip_end);
     if (luma)
       luma_index++;
+    if (strip_end)
+      strips_sent++;
     if (second_reset_countdown > 0)
       second_reset_countdown--;
     stream_index++;
@@ -670,7 +695,10 @@ module sundance_scd_tb;
       if (!seeded) begin
         void'($urandom(seed));
         build_ready_pattern();
-        latency_checked = gap_mode == "none" && ready_mode == "always";
+        reset_remaining = power_on_edges;
+        // A gap between strips must not delay a record, so the strip gap
+        // mode keeps the latency bound.
+        latency_checked = gap_mode inside {"none", "strips"} && ready_mode == "always";
         seeded          = 1'b1;
       end
       cycle++;
