@@ -1,0 +1,86 @@
+# =====================================================================
+# checks.mk : the project's own sign-off scripts
+# =====================================================================
+
+BUILD           ?= build
+LAYOUT_DIR      ?= $(BUILD)/layout
+CHECKS_DIR      ?= $(BUILD)/checks
+CHECK_THREADS   ?= 4
+
+# Layout under check, the routed one unless another is named. A placed
+# layout is checked with CHECK_SPEF empty, and its wires are estimated.
+CHECK_DEF       ?= $(LAYOUT_DIR)/final.def
+CHECK_SPEF      ?= $(LAYOUT_DIR)/final.spef
+CHECK_NETLIST   ?= $(CHECKS_DIR)/layout.v
+
+CLOCK_PERIOD_NS := 0.74
+SRAM_MODELS     := sim/fakeram7_256x256.sv sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
+IDLE_ACTIVITY   ?= $(CHECKS_DIR)/activity/idle.vcd
+LOAD_ACTIVITY   ?= $(CHECKS_DIR)/activity/load.vcd
+
+CHECK_TESTS     := tests/test_scan_shift.py tests/test_control_x.py tests/test_clock_gating.py \
+                   tests/test_vt_mix.py tests/test_idle_power.py tests/test_write_activity.py
+
+.PHONY: checks check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
+        check-idle-power check-activity test-checks
+
+checks: check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
+        check-idle-power
+
+# ---------------------------------------------------------------------
+# Netlist of the layout
+# ---------------------------------------------------------------------
+$(CHECKS_DIR)/layout.v: $(CHECK_DEF)
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ openroad -no_init -threads $(CHECK_THREADS) -exit \
+	  scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ---------------------------------------------------------------------
+# Scan, clock gating and threshold voltage mix
+# ---------------------------------------------------------------------
+check-scan-shift: $(CHECK_NETLIST)
+	python3 scripts/check_scan_shift.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan_shift \
+	  --threads $(CHECK_THREADS) $(addprefix --model ,$(SRAM_MODELS))
+
+check-gated-flops: $(CHECK_NETLIST)
+	python3 scripts/check_clock_gating.py $(CHECK_NETLIST)
+
+check-slvt: $(CHECK_DEF)
+	python3 scripts/check_vt_mix.py $(CHECK_DEF) --settings flow/settings.tcl
+
+# ---------------------------------------------------------------------
+# Four-state runs of the RTL and the netlist
+# ---------------------------------------------------------------------
+check-control-x:
+	python3 scripts/check_control_x.py --simulator "$(SIM_CMD)" --files sim/sim_files.f \
+	  --log $(CHECKS_DIR)/control_x/rtl.log
+
+check-control-x-netlist: $(CHECK_NETLIST)
+	python3 scripts/check_control_x.py --simulator "$(SIM_CMD)" --netlist $(CHECK_NETLIST) \
+	  $(addprefix --model ,$(SRAM_MODELS)) --log $(CHECKS_DIR)/control_x/netlist.log
+
+# ---------------------------------------------------------------------
+# Idle power
+# ---------------------------------------------------------------------
+check-activity: $(IDLE_ACTIVITY) $(LOAD_ACTIVITY)
+
+$(IDLE_ACTIVITY): $(CHECK_NETLIST) tests/idle_tb.sv
+	python3 scripts/write_activity.py $(CHECK_NETLIST) --simulator "$(SIM_CMD)" \
+	  --top idle_tb --bench tests/idle_tb.sv $(addprefix --model ,$(SRAM_MODELS)) \
+	  --plusarg period_ns=$(CLOCK_PERIOD_NS) --dump $@ --expect "IDLE WINDOW"
+
+$(LOAD_ACTIVITY): $(CHECK_NETLIST) tb/sundance_scd_tb.sv tests/load_dump.sv
+	python3 scripts/write_activity.py $(CHECK_NETLIST) --simulator "$(SIM_CMD)" \
+	  --top load_dump --bench tb/sundance_scd_tb.sv --bench tests/load_dump.sv \
+	  $(addprefix --model ,$(SRAM_MODELS)) --plusarg test=workload \
+	  --plusarg period_ns=$(CLOCK_PERIOD_NS) --dump $@ --expect "BENCH PASS"
+
+check-idle-power: $(IDLE_ACTIVITY) $(LOAD_ACTIVITY)
+	python3 scripts/check_idle_power.py $(CHECK_DEF) --idle $(IDLE_ACTIVITY) --load $(LOAD_ACTIVITY) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECKS_DIR)/idle_power
+
+# ---------------------------------------------------------------------
+# Tests of the scripts
+# ---------------------------------------------------------------------
+test-checks:
+	python3 -m pytest -q $(CHECK_TESTS)
