@@ -344,7 +344,20 @@ def check_chains(design, masters, settings, report):
         for inst, pin in connections:
             net_of[(inst, pin)] = net
 
-    # Buffers and inverters are the cells whose only pins are A and Y
+    # The scan enable port, and the nets that buffers carry it to
+    enable_nets, queue = set(), [net_of.get(("PIN", "scan_en"))]
+    while queue:
+        current = queue.pop()
+        if current is None or current in enable_nets:
+            continue
+        enable_nets.add(current)
+        for inst, pin in design["nets"].get(current, []):
+            if inst != "PIN" and pin == "A" and masters[components[inst]["master"]]["pins"] == {"A": "INPUT", "Y": "OUTPUT"}:
+                queue.append(net_of.get((inst, "Y")))
+    output_gate = settings.get("scan_out_gate")
+
+    # Buffers and inverters are the cells whose only pins are A and Y. A
+    # chain may end in the scan output gate, whose other input is scan_en.
     def reached(net):
         """Scan inputs and scan outputs that a net reaches, through buffers and inverters."""
         found, queue, seen = [], [net], set()
@@ -360,6 +373,11 @@ def check_chains(design, masters, settings, report):
                 elif inst in flops and pin == "SI":
                     found.append((inst, pin))
                 elif masters[components[inst]["master"]]["pins"] == {"A": "INPUT", "Y": "OUTPUT"} and pin == "A":
+                    output = net_of.get((inst, "Y"))
+                    if output:
+                        queue.append(output)
+                elif (components[inst]["master"] == output_gate and pin == "A"
+                      and net_of.get((inst, "B")) in enable_nets):
                     output = net_of.get((inst, "Y"))
                     if output:
                         queue.append(output)

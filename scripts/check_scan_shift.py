@@ -55,6 +55,36 @@ class Chains:
         for port, direction in netlist.ports.items():
             if direction == "output":
                 self.port_of.setdefault(netlist.resolve(port), []).append(port)
+        self.enable_nets = self.buffered("scan_en") if "scan_en" in netlist.ports else set()
+
+    def buffered(self, port):
+        """The nets that carry an input port, through buffers."""
+        nets, queue = set(), [self.netlist.resolve(port)]
+        while queue:
+            current = queue.pop()
+            if current in nets:
+                continue
+            nets.add(current)
+            for instance, pin in self.loads.get(current, []):
+                cell = self.master(instance)
+                if cell and cell_library.buffer_kind(cell) == "buffer" and pin == cell_library.inputs(cell)[0]:
+                    output = self.netlist.instances[instance][1].get(cell_library.outputs(cell)[0])
+                    if output is not None:
+                        queue.append(self.netlist.resolve(output))
+        return nets
+
+    def gated_kind(self, instance, cell, pin):
+        """'buffer' or 'inverter' for a two-input gate whose other input is scan_en, in shift."""
+        ins, outs = cell_library.inputs(cell), cell_library.outputs(cell)
+        if cell_library.is_sequential(cell) or len(ins) != 2 or len(outs) != 1 or pin not in ins:
+            return None
+        other = ins[1] if pin == ins[0] else ins[0]
+        connected = self.netlist.instances[instance][1].get(other)
+        if connected is None or self.netlist.resolve(connected) not in self.enable_nets:
+            return None
+        function = cell["pins"][outs[0]]["function"] or ""
+        results = [evaluate(function, {pin: value, other: 1}) for value in (0, 1)]
+        return {(0, 1): "buffer", (1, 0): "inverter"}.get(tuple(results))
 
     def master(self, instance):
         return self.cells.get(self.netlist.instances[instance][0])
@@ -81,6 +111,13 @@ class Chains:
                     found.append(("flop", instance, parity))
                     continue
                 kind = cell_library.buffer_kind(cell)
+                if not kind:
+                    kind = self.gated_kind(instance, cell, pin)
+                    if kind:
+                        output = self.netlist.instances[instance][1].get(cell_library.outputs(cell)[0])
+                        if output is not None:
+                            queue.append((self.netlist.resolve(output), parity ^ (kind == "inverter")))
+                        continue
                 if kind and pin == cell_library.inputs(cell)[0]:
                     output = self.netlist.instances[instance][1].get(cell_library.outputs(cell)[0])
                     if output is not None:
