@@ -32,3 +32,30 @@ endef
 # ---------------------------------------------------------------------
 # Four-state event simulator; the testbench's own scripts read this line.
 SIM_CMD := poppy sim --threads 4 --timescale 1ns/1ps --top sundance_scd_tb
+
+# ---------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------
+# The checker refuses symbolic links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below. Only exit
+# 0 passes.
+ASAP7_NLDM  := /opt/orfs/flow/platforms/asap7/lib/NLDM
+REF_LIBS    := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+               $(ASAP7_NLDM)/fakeram7_256x256.lib $(ASAP7_NLDM)/fakeram_256x128.lib \
+               $(ASAP7_NLDM)/fakeram7_128x64.lib
+
+# $(1) netlist, $(2) working folder
+define run_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top sundance_scd $(addprefix --lib ,$(REF_LIBS)) --remove-port scan_out \
+	  --findings $(2)/in/findings.txt --threads $(THREADS) -o $(2)/in/ref.v $(RTL_FILES) \
+	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	python3 flow/remove_ports.py $(1) $(2)/in/net.v --top sundance_scd --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cp tools/equiv.yaml $(2)/job.yaml
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "equivalence: exit $$status"; exit $$status
+endef
+
+# Two-state run from a random start state; SEED is given by the caller
+SIM_RANDOM_START_CMD = $(SIM_CMD) --two-state=random:$(SEED) --two-state-module sundance_scd
