@@ -1,5 +1,5 @@
 # =====================================================================
-# Makefile : synthesis, floorplan and placement of sundance_scd
+# Makefile : build of sundance_scd from RTL to GDS
 # =====================================================================
 
 BUILD       ?= build
@@ -13,6 +13,7 @@ LAYOUT_DIR  := $(BUILD)/layout
 STAMPS      := $(BUILD)/stamps
 NETLIST     := $(SYNTH_DIR)/sundance_scd.v
 FUNC_SDC    := constraints/sundance_scd_func.sdc
+SHIFT_SDC   := constraints/sundance_scd_scan_shift.sdc
 SETTINGS    := flow/settings.tcl
 
 include tools/tools.mk
@@ -20,7 +21,8 @@ include tools/tools.mk
 RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_LIST)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place floorplan-check early image doc-image test FORCE
+.PHONY: all synth floorplan place floorplan-check early image doc-image test FORCE \
+        cts route final gds equiv eco
 all: place
 
 # ---------------------------------------------------------------------
@@ -120,5 +122,85 @@ floorplan-check: $(LAYOUT_DIR)/6_place.odb
 early: $(LAYOUT_DIR)/6_place.odb
 	signoff run signoff/sundance_scd.toml --early $(LAYOUT_DIR)/6_place.def
 
+# ---------------------------------------------------------------------
+# Clock tree and repair on it
+# ---------------------------------------------------------------------
+LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC)
+
+cts: $(LAYOUT_DIR)/8_cts_repair.odb
+
+$(STAMPS)/7_cts.sha: $(LAYOUT_DIR)/6_place.odb FORCE
+	$(call stamp,flow/cts.tcl $(LOADER) $(LAYOUT_DIR)/6_place.odb)
+
+$(LAYOUT_DIR)/7_cts.odb: $(STAMPS)/7_cts.sha
+	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
+
+$(STAMPS)/8_cts_repair.sha: $(LAYOUT_DIR)/7_cts.odb FORCE
+	$(call stamp,flow/cts_repair.tcl $(LOADER) $(SHIFT_SDC) $(LAYOUT_DIR)/7_cts.odb)
+
+$(LAYOUT_DIR)/8_cts_repair.odb: $(STAMPS)/8_cts_repair.sha
+	$(call run_layout,flow/cts_repair.tcl,$(LAYOUT_DIR)/8_cts_repair.log)
+	@cat $(LAYOUT_DIR)/reports/cts_setup.txt
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+route: $(LAYOUT_DIR)/10_droute.odb
+	@cat $(LAYOUT_DIR)/reports/route_summary.txt
+	@grep -q "^router_violations 0$$" $(LAYOUT_DIR)/reports/route_summary.txt \
+	  || { echo "route: the router left violations, see reports/route_drc.rpt"; exit 1; }
+
+$(STAMPS)/9_groute.sha: $(LAYOUT_DIR)/8_cts_repair.odb FORCE
+	$(call stamp,flow/global_route.tcl $(LOADER) $(LAYOUT_DIR)/8_cts_repair.odb)
+
+$(LAYOUT_DIR)/9_groute.odb: $(STAMPS)/9_groute.sha
+	$(call run_layout,flow/global_route.tcl,$(LAYOUT_DIR)/9_groute.log)
+	@cat $(LAYOUT_DIR)/reports/groute_setup.txt
+
+$(STAMPS)/10_droute.sha: $(LAYOUT_DIR)/9_groute.odb FORCE
+	$(call stamp,flow/detail_route.tcl $(LOADER) $(LAYOUT_DIR)/9_groute.odb)
+
+$(LAYOUT_DIR)/10_droute.odb: $(STAMPS)/10_droute.sha
+	$(call run_layout,flow/detail_route.tcl,$(LAYOUT_DIR)/10_droute.log)
+
+# ---------------------------------------------------------------------
+# Final views and GDS
+# ---------------------------------------------------------------------
+final: $(LAYOUT_DIR)/final.odb
+
+$(STAMPS)/final.sha: $(LAYOUT_DIR)/10_droute.odb FORCE
+	$(call stamp,flow/finish.tcl $(LOADER) $(LAYOUT_DIR)/10_droute.odb)
+
+$(LAYOUT_DIR)/final.odb: $(STAMPS)/final.sha
+	$(call run_layout,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
+	@cat $(LAYOUT_DIR)/reports/final_summary.txt
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ---------------------------------------------------------------------
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(LAYOUT_DIR)/final.odb
+	$(call run_equivalence,$(LAYOUT_DIR)/final.v,$(EQUIV_DIR))
+
+# ---------------------------------------------------------------------
+# ECO on the final layout
+# ---------------------------------------------------------------------
+# ECO_SCRIPT names the edits, which run on a copy of the final database.
+ECO_SCRIPT ?=
+
+eco: $(LAYOUT_DIR)/final.odb
+	@test -n "$(ECO_SCRIPT)" || { echo "eco: give ECO_SCRIPT=FILE"; exit 1; }
+	ECO_SCRIPT=$(ECO_SCRIPT) $(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
+
 test:
 	python3 -m pytest -q tests/test_check_floorplan.py
+
+include ci.mk
+include scripts/checks.mk

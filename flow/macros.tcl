@@ -95,7 +95,10 @@ puts [format "Macros: channels %.2f um (north) and %.2f um (south)" $north_chann
 set half [lindex $half_macros 0]
 set line_east [lindex $line_macros 1]
 set half_x [expr {double([[$line_east getBBox] xMin]) / $dbu}]
-set half_y [expr {double([[$line_east getBBox] yMax]) / $dbu}]
+# Its lowest pin (rd_out[0]) lies 48 nm above its edge, too close to
+# the obstruction of a macro abutting below, so the two are kept a few
+# grid steps apart.
+set half_y [expr {double([[$line_east getBBox] yMax]) / $dbu + $stack_gap}]
 place_macro -macro_name [$half getName] -location [list $half_x $half_y] -orientation R0
 $half setPlacementStatus FIRM
 

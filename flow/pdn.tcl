@@ -8,6 +8,8 @@ set_thread_count $::env(THREADS)
 
 foreach lib $slow_libs { read_liberty $lib }
 read_db $layout/3_pins.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------
 # Supply nets
@@ -53,6 +55,46 @@ define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
 
 pdngen
+
+# Mesh vias on rail stacks
+# Where an M8 strap crosses an M9 strap of its net, a rail stack already
+# joins them, and the mesh's own via array beside it leaves V8 cuts 17 nm
+# apart against the 57 nm rule. The mesh via is removed there, and the
+# strap keeps its connection through the stack's cuts. Mesh vias are told
+# by the M8 height in their generated name (via8_9_WIDTH_HEIGHT_...).
+set mesh_height [expr {round($m8_width * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set stacks {}
+  set meshes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set name [[$box getBlockVia] getName]
+      if {![string match via8_9_* $name]} continue
+      lassign [$box getViaXY] x y
+      if {[lindex [split $name _] 3] == $mesh_height} {
+        lappend meshes $box
+      } else {
+        dict lappend stacks $y $x
+      }
+    }
+  }
+  foreach box $meshes {
+    lassign [$box getViaXY] x y
+    if {![dict exists $stacks $y]} continue
+    foreach stack_x [dict get $stacks $y] {
+      if {$stack_x >= [$box xMin] && $stack_x <= [$box xMax]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "Power grid: $removed mesh vias removed over rail stacks"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

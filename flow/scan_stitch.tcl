@@ -3,6 +3,7 @@
 # =====================================================================
 
 # Sourced by place.tcl after global placement.
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -49,11 +50,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
 
-  # The RTL ties the scan outputs low until now
+  # The RTL ties the scan outputs low until now. Each output is gated by
+  # scan_en, because most chains end on a datapath flop without reset and
+  # would otherwise show an unknown value in functional mode.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect
-  $port connect $net
+  set last_flop [lindex $flops $last]
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net $block scan_en]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
   while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
     set driver [lindex [$tied getITerms] 0]
     odb::dbNet_destroy $tied

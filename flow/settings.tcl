@@ -27,8 +27,10 @@ foreach cell $sram_cells {
 # Cells kept out of every stage
 # The platform also bars SDF* and ICG*, which scan and clock gating need,
 # so its list is not taken over. Flops without a scan twin stay barred.
+# The DC clock gates take about 30 ps more enable setup than the plain
+# ones of the same drive, which the stage enables cannot spare.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L
-              DFFASRHQNx1_ASAP7_75t_L}
+              DFFASRHQNx1_ASAP7_75t_L ICGx*DC_ASAP7*}
 
 # ---------------------------------------------------------------------
 # Floorplan
@@ -54,6 +56,8 @@ set north_row {{ring 0 MY} {ring 1 R0} {ring 2 MY} {ring 3 R0} {ring 4 MY}
 set south_row {{line 0 MY} {line 1 R0} {ring 16 MY} {ring 15 R0} {ring 14 MY}
                {ring 13 R0} {ring 12 MY} {ring 11 R0} {ring 10 MY} {ring 9 R0}}
 set macro_halo      2.0
+# Gap between the half-sum macro and the line-store macro it stands on
+set stack_gap       0.288
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tap_distance    25
 
@@ -102,3 +106,46 @@ set clock_wire_layer  M5
 # Scan chains
 set scan_chains       16
 set scan_strip        10.0
+set scan_out_gate     AND2x2_ASAP7_75t_L
+
+# ---------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------
+# From the clock tree on, hold is repaired at SS and FF together. The
+# SRAMs have one view, which serves both corners.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz
+                 OA_${vt}_FF_nldm_211120.lib.gz SIMPLE_${vt}_FF_nldm_211120.lib.gz
+                 SEQ_${vt}_FF_nldm_220123.lib} {
+    lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach cell $sram_cells {
+  lappend fast_libs $platform/lib/NLDM/$cell.lib
+}
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+set clock_max_skew    30
+set clock_max_slew    45
+
+# ---------------------------------------------------------------------
+# Repair after the tree
+# ---------------------------------------------------------------------
+set setup_margin      5
+set hold_margin       10
+# The SRAM inputs need 50 ps of hold and lost up to 13 ps of the margin
+# between estimated and extracted wires at FF, so they are repaired with
+# more clock uncertainty than the constraints give.
+set hold_uncertainty  8
+set sram_hold_extra   15
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+# Plain fillers only: the decap cells carry M1 shapes that can break
+# spacing to wires once the design is routed.
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,40 @@
+# =====================================================================
+# cts.tcl : clock tree from clk through the stage gates
+# =====================================================================
+
+source flow/settings.tcl
+set start 6_place
+source flow/corners.tcl
+
+# ---------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------
+# The SRAM clock pins stay behind their stage gates and are balanced
+# with the registers there, so no macro tree of their own is built.
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------
+# Tree reports
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew -scenes ss                  > $reports/cts_skew_ss.txt
+report_clock_skew -scenes ff                  > $reports/cts_skew_ff.txt
+report_check_types -max_slew -max_capacitance -violators -scenes ss > $reports/tree_electrical.txt
+
+# Macro clock arrivals, to compare with the registers' latency
+set macro_report [open $reports/cts_macro_clocks.txt w]
+foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
+  set pin [get_pins -of_objects $macro -filter "name == clk"]
+  with_output_to_variable arrival { report_arrival -scene ss $pin }
+  puts $macro_report "[get_full_name $macro] $arrival"
+}
+close $macro_report
+
+write_db  $layout/7_cts.odb
