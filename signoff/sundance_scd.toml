@@ -37,3 +37,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "scd_search"
+text   = ["if (read_valid_q)"]
+reason = "read_valid_q and continue_q load the same prepared_valid_q at count 126, so a region that runs on into phase 0 always has a valid first step"
+
+# Faults of this project, each caught by its own test
+[[fault]]
+patch  = "tests/unit/faults/line_store_no_wait.patch"
+fails  = "bench"
+
+[[fault]]
+patch   = "tests/unit/faults/error_counters_no_reset.patch"
+command = "bash tests/unit/run_reset_start.sh build/unit_fault"
+says    = "0 passed, 6 failed"

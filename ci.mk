@@ -1,0 +1,73 @@
+# =====================================================================
+# ci.mk : lint, case and unit-test targets of the landing checks
+# =====================================================================
+
+.PHONY: ci lint cases-check unit test-long slack-check signoff
+
+ci:
+	bash .ci/steps
+
+# ---------------------------------------------------------------------
+# RTL lint
+# ---------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
+	  --top-module sundance_scd -f $(FILE_LIST)
+
+# ---------------------------------------------------------------------
+# Bench cases are current
+# ---------------------------------------------------------------------
+# The committed cases must equal what the model writes today.
+cases-check:
+	rm -rf $(BUILD)/cases_now
+	python3 model/gen_cases.py --out $(BUILD)/cases_now
+	diff -rq --exclude='floorplan_small*' $(BUILD)/cases_now tests/cases
+
+# ---------------------------------------------------------------------
+# Unit tests
+# ---------------------------------------------------------------------
+unit:
+	@for runner in tests/unit/run_*.sh; do \
+	  [ -e "$$runner" ] || { echo "no unit test runner"; exit 1; }; \
+	  bash "$$runner" $(BUILD)/unit || exit 1; \
+	done
+
+# ---------------------------------------------------------------------
+# Longer cases: 1920x1088, 1280x720 and 7680x128
+# ---------------------------------------------------------------------
+# The bench runs them from the project root, so the case name climbs
+# out of tests/cases into the build folder.
+LONG_CASES := long_1920x1088 long_1280x720 long_7680x128
+
+test-long:
+	python3 model/gen_cases.py --long $(BUILD)/long
+	bash tb/run_verilator.sh $(BUILD)/tb_verilator
+	@for name in $(LONG_CASES); do \
+	  $(BUILD)/tb_verilator/obj/sundance_scd_tb +test=../../$(BUILD)/long/$$name \
+	    +period_ns=0.74 > $(BUILD)/long/$$name.log 2>&1; \
+	  grep -q "^BENCH PASS" $(BUILD)/long/$$name.log \
+	    && ! grep -q "BENCH FAIL" $(BUILD)/long/$$name.log \
+	    && echo "PASS  $$name" || { echo "FAIL  $$name"; tail -n 20 $(BUILD)/long/$$name.log; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------
+# Routed slack against the pending list
+# ---------------------------------------------------------------------
+# The flow's own extracted figures; a miss passes only while the pending
+# list names the sign-off slack item.
+slack-check:
+	@cat $(LAYOUT_DIR)/reports/final_summary.txt
+	@awk '$$1 ~ /_wns_ps$$/ && $$2 < 0 { bad = 1 } END { exit bad }' \
+	  $(LAYOUT_DIR)/reports/final_summary.txt \
+	  || grep -q '^sundance_scd:slack' signoff/pending
+
+# ---------------------------------------------------------------------
+# Full sign-off: rebuild to GDS, the sign-off command and own checks
+# ---------------------------------------------------------------------
+SIGNOFF_OUT ?= $(BUILD)/signoff/sundance_scd
+
+signoff:
+	$(MAKE) gds equiv
+	signoff run signoff/sundance_scd.toml --out $(SIGNOFF_OUT); \
+	  status=$$?; $(MAKE) checks; checks=$$?; \
+	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
