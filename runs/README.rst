@@ -55,3 +55,16 @@ counts cells, taps and macros over the core.
      - not run
      - 419.04 x 261.90
      - 60.24
+   * - `02 first route <02_first_route.rst>`_
+     - 68c7a45
+     - GDS
+     - 2
+     - 81,655
+     - 99,454
+     - +20.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 419.04 x 261.90
+     - 61.17
