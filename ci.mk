@@ -2,7 +2,7 @@
 # ci.mk : lint, case and unit-test targets of the landing checks
 # =====================================================================
 
-.PHONY: ci lint cases-check unit test-long slack-check signoff
+.PHONY: ci lint cases-check unit test-long slack-check signoff floorplan-routed
 
 ci:
 	bash .ci/steps
@@ -69,5 +69,21 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/sundance_scd
 signoff:
 	$(MAKE) gds equiv
 	signoff run signoff/sundance_scd.toml --out $(SIGNOFF_OUT); \
-	  status=$$?; $(MAKE) checks; checks=$$?; \
+	  status=$$?; $(MAKE) checks floorplan-routed; checks=$$?; \
 	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# ---------------------------------------------------------------------
+# Floorplan targets on the routed layout (DR-9)
+# ---------------------------------------------------------------------
+floorplan-routed:
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --settings $(SETTINGS) \
+	  --stage routed --chains
+
+# ---------------------------------------------------------------------
+# Picture of the routed layout for the documents
+# ---------------------------------------------------------------------
+doc-image-routed: $(LAYOUT_DIR)/final.def
+	LAYOUT_DIR=$(LAYOUT_DIR) IMAGE_STAGE=final IMAGE_FILE=$(LAYOUT_DIR)/layout_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/image_routed.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/image_routed.log; exit 1; }
+	magick $(LAYOUT_DIR)/layout_routed.png -resize 640x -colors 64 -strip doc/layout_routed.png

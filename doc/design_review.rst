@@ -13,9 +13,9 @@ The plan was reviewed against the requirements by working concrete
 cases through it. Each fault that was shown with a failing case is
 listed in the following table with its fix and the test or run that
 covers it. The status column gives the state of that test on the
-design: passed, open (not yet run), or run but not yet in CI. Bench
-runs are named by their plusargs in the testbench's run list, and all
-ten passed at commit eae23b5.
+design: passed or open. Bench runs are named by their plusargs in the
+testbench's run list, and all twelve pass in the landing checks. The
+longer cases and the unit runners also run there.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +47,10 @@ ten passed at commit eae23b5.
      - high
      - Each clock gate's enable is ``advance`` and the group's registered
        busy flag, or the internal reset. Busy flags clear after the drain.
-     - idle against workload power on the routed layout, and the gated
-       flop share script, once the layout is routed
-     - open
+     - idle against workload standard-cell power on the routed layout
+       (8.0% at TT with extracted parasitics, Run 02 layout), and the
+       gated flop share (99.9% of flops behind a gate)
+     - passed
    * - DR-3
      - With a packet during frame f, the last strip of f is searched and
        costed up to 190 cycles into frame f + 1 and would use the new
@@ -68,8 +69,10 @@ ten passed at commit eae23b5.
        to every bank's window.
      - ``test=edge_rows`` (512x320, the bank of row 0 moves by 3 each
        frame) and ``test=workload`` (512x128 needs both buses in one
-       region), then longer tests at 1920x1088 and 1280x720
-     - bench part passed, longer tests open
+       region), and the longer cases at 1920x1088 (Hd = 68, row 0
+       always in bank 0) and 1280x720 (the bank of row 0 moves by 14
+       each frame)
+     - passed
    * - DR-5
      - A gap in the cycle after a macro read lets a free-running macro
        read again or drive X, so the capture register takes a wrong word.
@@ -99,8 +102,9 @@ ten passed at commit eae23b5.
      - The open sums are kept in the 16 spare words of each line-store
        macro, six a word, with one read-modify-write per region and
        block row.
-     - longer test at 7680x128 comparing all 120 region records
-     - open
+     - longer case at 7680x128 comparing all 120 region records of
+       each strip
+     - passed
    * - DR-8
      - The kit's models of the two larger macros OR each write into the
        old word, and the 128x64 macro has only an empty stub.
@@ -117,8 +121,8 @@ ten passed at commit eae23b5.
      - medium
      - The core is sized for the routed cell area, set again after the
        first routed run, and then frozen.
-     - floorplan check on the routed layout (62% within one point, 1.6:1)
-     - open
+     - floorplan check on the routed layout (61.17%, 1.600, Run 02)
+     - passed
    * - DR-10
      - After an idle gap of 11 cycles between strips, the old strip's
        last region-sum access and the next strip's first top-sample read
@@ -129,27 +133,18 @@ ten passed at commit eae23b5.
        waits in a request register until the line store has a free
        cycle, and the sum that depends on it waits for it.
      - directed test of the intra unit with every idle gap from 0 to 40
-       cycles between two strips of a 512x128 frame, and the random-gap
-       bench runs
-     - run, not yet in CI
+       cycles between two strips (tests/unit), which fails with the wait
+       removed, and the bench run ``test=ring_wrap +gaps=strips``, which
+       puts 0 to 40 idle cycles after each strip
+     - passed
 
-2. Open items
-=============
+2. Notes
+========
 
-The runs still to come are these:
-
-* DR-2 needs a routed layout, the idle run against ``test=workload``
-  for power, and the script that counts the flops behind clock gates.
-* DR-4 and DR-7 need the longer tests at 1920x1088, 1280x720 and
-  7680x128, which are not yet built or run.
-* DR-9 needs the floorplan check on the routed layout. On the placed
-  layout of Run 01 it projects 61.48% after routing.
-* DR-10 was run on the intra unit alone with six lanes. Every region
-  record and block cost matched, and at gaps of 14, 15 and 30 cycles a
-  sum access was held back for a line access. A copy of the line store
-  without the wait failed at gaps of 14 and 30 cycles. The test is
-  being added to the repository's tests, and it counts as covered once
-  it runs there.
+DR-10 was first found by reasoning on the plan. The directed test
+meets the collision at idle gaps of 14, 15 and 30 cycles, where a sum
+access is held back for a line access, and a copy of the line store
+without the wait fails at gaps of 14 and 30 cycles.
 
 The platform's default list of cells not to use bars the scan flops and
 the clock gate cells. The flow lifts that bar, because scan and clock

@@ -52,7 +52,9 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # stacks from the M9 straps that cross them.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+# Two columns of cuts keep each stack's M5 and M7 pads narrower than
+# the 640 nm that those layers allow across their direction.
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
 
 pdngen
 

@@ -64,7 +64,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$gate findITerm B] connect [port_net $block scan_en]
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $gated
-  $port connect $gated
+
+  # Port buffer after the gate
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$last_flop getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set driven [odb::dbNet_create $block "scan_out_driven_$chain"]
+  [$buffer findITerm Y] connect $driven
+  $port connect $driven
   while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
     set driver [lindex [$tied getITerms] 0]
     odb::dbNet_destroy $tied

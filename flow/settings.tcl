@@ -107,6 +107,7 @@ set clock_wire_layer  M5
 set scan_chains       16
 set scan_strip        10.0
 set scan_out_gate     AND2x2_ASAP7_75t_L
+set scan_out_buffer   BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------------
 # Corners

@@ -4,10 +4,14 @@
 include = "signoff/sundance_scd.limits.toml"
 design  = "design.json"
 
+# The build folder, for a run on another build: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sundance_scd.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "$build/synth/sundance_scd.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # Modes
 [[mode]]
@@ -53,3 +57,9 @@ fails  = "bench"
 patch   = "tests/unit/faults/error_counters_no_reset.patch"
 command = "bash tests/unit/run_reset_start.sh build/unit_fault"
 says    = "0 passed, 6 failed"
+
+# Inputs that the function never reads
+[[allow]]
+what   = "unread_input"
+names  = ["pix_tdata[58]", "pix_tdata[59]", "pix_tdata[60]", "pix_tdata[61]", "pix_tdata[62]", "pix_tdata[63]"]
+reason = "bits 63:58 are the unused top bits of sample 3, zero by the stream format, and reserved in both configuration beats"
