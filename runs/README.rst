@@ -68,3 +68,16 @@ counts cells, taps and macros over the core.
      - 0
      - 419.04 x 261.90
      - 61.17
+   * - `03 sign-off <03_signoff.rst>`_
+     - 68c7a45
+     - whole sign-off
+     - 2
+     - 81,635
+     - 99,454
+     - +26.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 589 (M7.W.2)
+     - 419.04 x 261.90
+     - 61.17
