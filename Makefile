@@ -22,7 +22,7 @@ RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place floorplan-check early image doc-image test FORCE \
-        cts route final gds equiv eco
+        cts route final gds equiv eco views
 all: place
 
 # ---------------------------------------------------------------------
@@ -180,6 +180,16 @@ gds: $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------
+# Hand-off views: one Liberty view a corner, and the LEF abstract
+# ---------------------------------------------------------------------
+views: $(LAYOUT_DIR)/views/sundance_scd.lef
+
+$(LAYOUT_DIR)/views/sundance_scd.lef: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	VIEW_CORNER=SS $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_SS.log)
+	VIEW_CORNER=FF $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_FF.log)
+	VIEW_CORNER=TT $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_TT.log)
 
 # ---------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL

@@ -105,21 +105,25 @@ output, so each flop in a chain inverts the shifted value. In the RTL
 
 The views are built from a clean checkout with the installed tools.
 The tool behind each step is given in the project's tool list
-(Sundance-SCD Tools, section 2). The state of each view is given in the
-following table.
+(Sundance-SCD Tools, section 2). Each view and the target that builds
+it are given in the following table.
 
-======================  ===============================================  =================
-View                    Source                                           State
-======================  ===============================================  =================
-Constraints (SDC)       ``constraints/sundance_scd_func.sdc`` and        in the repository
-                        ``constraints/sundance_scd_scan_shift.sdc``
-Synthesized netlist     ``make synth``                                   built
-Placed layout (DEF)     ``make place``                                   built
-Routed netlist          routing stages                                   not yet built
-GDS, LEF                routing stages and GDS merge                     not yet built
-Liberty (SS, FF)        timing views of the routed block                 not yet built
-SPEF                    extraction of the routed block                   not yet built
-======================  ===============================================  =================
+======================  ===============================================  ====================================
+View                    Make target                                      File under the build folder
+======================  ===============================================  ====================================
+Constraints (SDC)       none, in the repository                          ``constraints/*.sdc``
+Synthesized netlist     ``make synth``                                   ``synth/sundance_scd.v``
+Routed netlist          ``make final``                                   ``layout/final.v``
+Routed layout (DEF)     ``make final``                                   ``layout/final.def``
+SPEF                    ``make final``                                   ``layout/final.spef``
+GDS                     ``make gds``                                     ``layout/final.gds``
+LEF abstract            ``make views``                                   ``layout/views/sundance_scd.lef``
+Liberty (SS, TT, FF)    ``make views``, one session a corner             ``layout/views/sundance_scd_*.lib``
+======================  ===============================================  ====================================
+
+Each Liberty view is written from the functional SDC without its
+driving-cell line, so that the port driver is not counted into every
+arc, and with only that corner's libraries loaded.
 
 The build folder is ``build`` unless ``BUILD`` is given. ``THREADS``
 sets the thread count (for example ``make place THREADS=4``), and
