@@ -21,7 +21,9 @@ lint:
 cases-check:
 	rm -rf $(BUILD)/cases_now
 	python3 model/gen_cases.py --out $(BUILD)/cases_now
-	diff -rq --exclude='floorplan_small*' $(BUILD)/cases_now tests/cases
+	@cd $(BUILD)/cases_now && for name in *; do \
+	  cmp -s "$$name" "$(CURDIR)/tests/cases/$$name" || { echo "differs from the model: $$name"; exit 1; }; \
+	done; echo "cases current: $$(ls | wc -l) files"
 
 # ---------------------------------------------------------------------
 # Unit tests
