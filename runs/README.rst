@@ -81,3 +81,16 @@ counts cells, taps and macros over the core.
      - 589 (M7.W.2)
      - 419.04 x 261.90
      - 61.17
+   * - `04 sign-off, RTL freeze <04_signoff.rst>`_
+     - 2e5becc
+     - whole sign-off
+     - 2
+     - 81,635
+     - 101,006
+     - +23.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 419.04 x 261.90
+     - 61.30
