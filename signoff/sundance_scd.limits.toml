@@ -69,3 +69,14 @@ min = 4.0
 [[goal]]
 figure = "bench_strip_latency_cycles"
 max = 192
+
+# Sustained run: one region search every 128 cycles, measured at the
+# result port between consecutive region records of one strip
+[[goal]]
+figure = "bench_region_interval_cycles"
+max = 128
+
+# Outline at RTL freeze: 1.6:1 at 62% utilization (die 423.36 x 266.22 um)
+[[goal]]
+figure = "die_area_um2"
+max = 112710
