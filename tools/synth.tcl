@@ -2,7 +2,10 @@
 # synth.tcl : gatesyn synthesis of sundance_scd
 # =====================================================================
 
-lassign $argv file_list netlist report_dir threads intra_lanes
+lassign $argv file_list netlist report_dir threads intra_lanes top
+
+# A unit alone, for the size breakdown, or the whole block
+if {$top eq ""} { set top sundance_scd }
 set platform /opt/orfs/flow/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
@@ -53,9 +56,9 @@ close $list_file
 
 # The lane count is the RTL's own unless the build names one
 if {$intra_lanes ne ""} {
-  read_rtl -top sundance_scd -parameter INTRA_LANES=$intra_lanes {*}$sources
+  read_rtl -top $top -parameter INTRA_LANES=$intra_lanes {*}$sources
 } else {
-  read_rtl -top sundance_scd {*}$sources
+  read_rtl -top $top {*}$sources
 }
 
 # Registers
@@ -64,7 +67,7 @@ if {$intra_lanes ne ""} {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
-set_reset_inputs rst_n
+set_reset_inputs [expr {$top eq "sundance_scd" ? "rst_n" : "rst"}]
 
 # ---------------------------------------------------------------------
 # Constraints and build

@@ -15,6 +15,14 @@ define run_synthesis
 	@grep -h "FLOW-040\|PROOF-001" $(4)
 endef
 
+# One unit alone, for the size breakdown
+# $(1) file list, $(2) unit, $(3) lane parameter or empty, $(4) folder
+define run_unit_synthesis
+	@mkdir -p $(4)
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(4)/$(2).v $(4) $(THREADS) "$(3)" $(2) \
+	  > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+endef
+
 # ---------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------
