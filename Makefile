@@ -21,7 +21,7 @@ include tools/tools.mk
 RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_LIST)))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place floorplan-check early image doc-image test FORCE \
+.PHONY: all synth unit-sizes floorplan place floorplan-check early image doc-image test FORCE \
         cts route final gds equiv eco views
 all: place
 
@@ -51,6 +51,21 @@ $(STAMPS)/synth.sha: FORCE
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)/reports
 	$(call run_synthesis,$(FILE_LIST),$@,$(SYNTH_DIR)/reports,$(SYNTH_DIR)/synth.log)
+
+# Size by unit
+# Each unit is synthesized alone with the block's settings. The sum
+# differs a little from the flat netlist, which optimizes across units.
+UNITS      := scd_reset scd_intake scd_config scd_decimate scd_intra scd_search \
+              scd_strip scd_result
+UNIT_DIR   := $(BUILD)/units
+# The block's default lane count, unless the build names one
+UNIT_LANES := $(or $(INTRA_LANES),2)
+
+unit-sizes: $(foreach unit,$(UNITS),$(UNIT_DIR)/$(unit)/results.txt) $(NETLIST)
+	python3 scripts/unit_sizes.py $(UNIT_DIR) $(UNITS) --flat $(SYNTH_DIR)/reports/results.txt
+
+$(UNIT_DIR)/%/results.txt: $(STAMPS)/synth.sha
+	$(call run_unit_synthesis,$(FILE_LIST),$*,$(if $(filter scd_intra,$*),$(UNIT_LANES)),$(UNIT_DIR)/$*)
 
 # ---------------------------------------------------------------------
 # Floorplan: die, macros, pins, power grid, scan flops
