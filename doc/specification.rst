@@ -652,3 +652,45 @@ placement, in horizontal bands of 10 um taken west to east and back.
 Run 01 gave 16 chains of 1,433 to 1,434 flops. The scan flops have only
 an inverted output, so each link inverts the shifted value. The clock
 tree, hold repair and routing have not been run yet.
+
+12.5 Size
+---------
+
+The block places about 89,000 standard cells and routes about 101,000
+with two intra lanes, against the 80,000 placed cells first planned.
+Two lanes is the smallest count accepted, so the lane parameter cannot
+bring the size down further, and no unit is padded or cut to meet the
+first figure. The size of each unit is given in the following table,
+from each unit synthesized alone with the block's settings
+(``make unit-sizes``, commit 0a79a3f). The first estimates were made
+before the RTL, taken for two lanes. The search's parts are listed below
+its total, with a window and a SAD row counted 17 times.
+
+========================  ============  ==========  =========
+Unit                      First plan    Cells       Registers
+========================  ============  ==========  =========
+Reset                     -             5           2
+Intake                    2,500         1,078       458
+Configuration             800           1,018       380
+Decimation                2,500         1,167       297
+Intra costing             18,500        14,765      4,115
+Region search             40,700        54,023      14,890
+Reference ring            6,500         10,715      4,975
+Row clamp                 3,000         1,586       176
+Windows (17)              11,900        18,921      4,012
+SAD rows (17)             15,300        21,879      4,522
+Reduction                 4,000         2,272       519
+Strip logic               4,000         9,112       2,663
+Results                   1,500         703         339
+Sum of units              70,500        81,871      23,144
+Flat netlist              -             81,655      22,941
+========================  ============  ==========  =========
+
+The region search is the main excess. The ring's 17 registered 256-bit
+bank outputs alone are 4,352 flops, each window holds two ring words
+with their column clamping (1,113 cells against 700 planned), and each
+SAD row 1,287 cells against 900. The strip logic keeps the previous
+frame's 68 strip costs of 24 bits in flops, which doubles its first
+estimate. Scan swap, timing repair and the tree then add about 8% at
+placement and 24% by the end of routing (Sundance-SCD Runs, Runs 01
+and 04).
