@@ -33,8 +33,8 @@ longer cases and the unit runners also run there.
        loads beat B, so A is lost, or A is sent twice when it was taken.
      - high
      - ``res_tready`` drives the output register's hold select directly.
-       ``advance`` uses the registered copy, and a four-entry queue takes
-       the beat produced during the one-cycle lag.
+       ``advance`` uses the registered copy, and a queue takes the beat
+       produced during the one-cycle lag (one entry since DR-11).
      - ``test=narrow +ready=pattern`` (single, consecutive, alternating
        and long refusals), the random backpressure runs
        ``test=random_a +seed=1``, ``test=random_b +seed=2``,
@@ -137,6 +137,36 @@ longer cases and the unit runners also run there.
        removed, and the bench run ``test=ring_wrap +gaps=strips``, which
        puts 0 to 40 idle cycles after each strip
      - passed
+   * - DR-11
+     - A mutant that writes the third result-queue entry on every enqueue
+       survives every bench run. A beat is queued only in a cycle with
+       ``advance`` high and a refused beat in the output register, and
+       the registered stall holds ``advance`` low until the queued beat
+       has moved on, so the four-entry queue never holds a second beat.
+       Three entries, their clock gates and the pointers serve no
+       function.
+     - low
+     - The queue has one entry behind one clock gate and a one-bit
+       occupancy, sized to the bound derived in the specification
+       (Sundance-SCD Specification, section 9.1).
+     - the bench's assertion that the queue occupancy stays within
+       ``RESULT_QUEUE_BOUND`` in every run, among them
+       ``test=narrow +ready=pattern`` and the random backpressure runs
+     - passed
+   * - DR-12
+     - A mutant that inverts the reset value of the reduction's
+       ``stage_b_valid_q`` survives every bench run. The internal reset
+       opens the reduction's clock gate and clears ``stage_a_valid_q`` at
+       its first edge, which clears ``stage_b_valid_q`` at the second.
+       The reset matters only for one edge of internal reset, below the
+       minimum of four.
+     - low
+     - The reset of ``stage_b_valid_q`` is removed, and the flag loads
+       with the data registers of its stage.
+     - ``test=reset_mid``, the random-start resets of the unit tests and
+       the four-state check that no control output is unknown after
+       reset
+     - passed
 
 2. Notes
 ========
@@ -149,3 +179,12 @@ without the wait fails at gaps of 14 and 30 cycles.
 The platform's default list of cells not to use bars the scan flops and
 the clock gate cells. The flow lifts that bar, because scan and clock
 gating need them.
+
+DR-11 and DR-12 were also checked once with a model checker, outside
+the landing checks. With ``advance`` formed from the registered stall
+and every other input of the result unit free, the queue never held
+more than one beat, and the one-entry queue gave the same port outputs
+as the four-entry queue of commit 04383e5. With ``advance`` left free,
+the bound failed. In the reduction every valid flag was low after each
+reset of two or more edges, and a reset of one edge left
+``stage_b_valid_q`` high.

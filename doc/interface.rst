@@ -42,8 +42,8 @@ register, with two exceptions. ``pix_tvalid`` also enables the clock
 gate of the port data register, so an idle port stops that clock. A
 beat offered while ``pix_tready`` is low is captured there too and then
 dropped. ``res_tready`` also drives the hold select of the output
-register, the read pointer of the result queue and the registered stall
-that lowers ``advance``.
+register, the select between the result queue and the output
+register, and the registered stall that lowers ``advance``.
 
 The block does not rely on the source holding ``pix_tdata`` while a
 beat is refused, because it takes a beat only when ``pix_tready`` is
@@ -188,11 +188,13 @@ still be transferred at e1 or e2, and every record that has not been
 transferred by e2 is discarded. What the reset clears and restarts is
 given in the specification (Sundance-SCD Specification, section 11).
 
-One edge of internal reset is enough for the logic, because every
-register that controls the flow has a synchronous reset and the
-internal reset opens every clock gate in front of one before the next
-edge. The minimum of four edges gives four edges of internal reset (e3
-to r2), which leaves margin over that one edge, and it is the length at
+Two edges of internal reset are enough for the logic. Every register
+that controls the flow has a synchronous reset, except the second valid
+flag of the search's reduction tree, which is cleared from the first
+at the second edge, and the internal reset opens every clock gate in
+front of one before the next edge. The minimum of four edges gives four
+edges of internal reset (e3 to r2), which leaves margin over those two
+edges, and it is the length at
 which the testbench applies its second reset in the run
 ``test=reset_mid``. The ports are closed from e2 to r3 for any length,
 so no transfer meets logic in reset.

@@ -218,6 +218,12 @@ strip's last block row at the full input rate. A region presented later
 starts from idle with the same latency. One region can wait in the
 pending register and one in the prepared register.
 
+Every valid flag of the reduction has a synchronous reset except the
+flag of the second tree stage. The internal reset opens the reduction's
+clock gate and clears the first tree stage's flag at its first edge, so
+the second stage's flag is low from the second edge. The minimum reset
+gives four edges of internal reset (Sundance-SCD Interface, section 4).
+
 6. Intra costing
 ================
 
@@ -366,17 +372,30 @@ are decoded while the stages hold, but they are accepted during a hold
 only while the queue has that room.
 
 The output register is not behind ``advance``. It holds its beat when
-the ``res_tready`` pin is low, and a four-entry queue in front of it
-takes the beats produced while the registered copy of ``res_tready``
-lags by one cycle.
+the ``res_tready`` pin is low, and a one-entry queue in front of it
+takes a record beat that arrives while a beat is refused. A beat is
+queued only in a cycle in which ``advance`` is high, the output
+register holds a beat and ``res_tready`` is low. The registered stall
+then keeps ``advance`` low up to and including the first cycle in which
+``res_tready`` is high, and in that cycle the queued beat moves into the
+output register while no new beat is pushed. ``advance`` is therefore
+low in every cycle in which the queue holds a beat, so the queue never
+holds more than 1 beat. This holds whatever the strip logic presents,
+including record beats in consecutive cycles, such as the two beats of a
+strip record followed by the next strip's first region record.
 
 9.2 Latency and throughput
 --------------------------
 
 With no input gap and no refused result, the block accepts one luma
-beat in every cycle (four samples a cycle), and the last beat of each
-strip record is transferred within 192 cycles of the edge that accepts
-the strip's last luma beat.
+beat in every cycle (four samples a cycle), the region records of one
+strip leave the result port at most 128 cycles apart, and the last beat
+of each strip record is transferred within 192 cycles of the edge that
+accepts the strip's last luma beat. The region interval is counted
+between the transfers of two consecutive region records of one strip,
+so it shows the region pace of section 5.2 at the port. Each input gap
+or refused result inside a strip lengthens it by one cycle, and so does
+a configuration beat inside a strip.
 
 The path of a strip's last beat through the units is given in the
 following table. Edge A accepts the strip's last luma beat, and the
@@ -403,7 +422,9 @@ after the frame's last strip, which holds because a strip is at least
 
 The sustained run of the testbench (``test=workload``, three gap-free
 512x128 frames) measures 4.0 samples a cycle and a worst strip latency
-of 168 cycles at commit eae23b5, a margin of 24 cycles.
+of 168 cycles at commit eae23b5, a margin of 24 cycles. It prints the
+longest region interval as ``FIGURE region_interval_cycles``, which is
+128 cycles, exactly the region pace, on the RTL of the release.
 
 10. Memories and fixed schedules
 ================================
@@ -530,7 +551,9 @@ rows, so they never meet. At the widest frame 120 words are used.
 The first stage forces ``pix_tready``, ``res_tvalid``, ``res_tlast`` and
 ``refresh_pulse`` low. The second stage, the internal reset, resets
 every register that controls the flow, and opens every clock gate in
-front of such a register while it is asserted. Memory contents,
+front of such a register while it is asserted. The one exception is the
+second valid flag of the reduction tree, which is cleared from the
+first at the second edge (section 5.2). Memory contents,
 datapath registers and the previous frame's strip costs are not reset,
 and the reference is marked invalid. The edge-by-edge timing at the
 ports and the minimum length are given in the interface description
@@ -621,7 +644,7 @@ cut pitch of 0.114 um, and from M9 to the macros' M4 supply bars.
 
 One clock tree serves the block. Clock gates (ICG cells with ``SE``
 tied to ``scan_en``) are placed per stage group, and the two-lane
-netlist of Run 01 holds 166 of them. The groups are listed in the
+netlist holds 163 of them. The groups are listed in the
 following table.
 
 =======================  =====  ====================================================
@@ -637,21 +660,21 @@ Region search            142    control, 4 current rows, ring with its macros,
                                 32 write lanes, 17 captures, 3 per window, 2 per
                                 SAD row, edge buses, reduction
 Strip logic              3      stage, context, cost ring
-Results                  5      4 queue entries, output register
+Results                  2      queue entry, output register
 =======================  =====  ====================================================
 
 Each gate's enable is ``advance`` with the group's own busy condition,
 or the internal reset, so an empty pipe stops its clocks. Registers that
 load only on an event, such as the queue entries, the configuration and
-the output register, are gated by that event instead. The share of
-flops behind a gate is not measured yet.
+the output register, are gated by that event instead. The project's
+own check counts 99.90% of the flops behind a gate on the routed layout
+of Sundance-SCD Runs, Run 04.
 
 Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
 twins after the floorplan and stitched by location after global
 placement, in horizontal bands of 10 um taken west to east and back.
 Run 01 gave 16 chains of 1,433 to 1,434 flops. The scan flops have only
-an inverted output, so each link inverts the shifted value. The clock
-tree, hold repair and routing have not been run yet.
+an inverted output, so each link inverts the shifted value.
 
 12.5 Size
 ---------

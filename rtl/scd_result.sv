@@ -31,71 +31,52 @@ module scd_result
     logic [63:0] data;
   } record_t;
 
-  localparam int QUEUE_DEPTH = 4;
-
   // ==========================================================================
   // Record queue
   // ==========================================================================
 
-  record_t    incoming;
-  record_t    queue [QUEUE_DEPTH];
-  record_t    head;
-  record_t    next_beat;
-  logic [1:0] write_index_q;
-  logic [1:0] read_index_q;
-  logic [2:0] count_q;
+  record_t incoming;
+  record_t entry_q;
+  record_t next_beat;
+  logic    count_q;
 
-  logic       push;
-  logic       output_load;
-  logic       have_next;
-  logic       bypass;
-  logic       enqueue;
-  logic       dequeue;
+  logic    push;
+  logic    output_load;
+  logic    have_next;
+  logic    bypass;
+  logic    enqueue;
+  logic    dequeue;
+  logic    gclk_entry;
 
   assign incoming = '{refresh: rec_refresh, last: rec_last, data: rec_data};
-  assign head     = queue[read_index_q];
 
-  // The res_tready pin drives the output hold select directly. Its registered
-  // copy lags by a cycle, and the queue takes the beat produced meanwhile.
+  // The res_tready pin drives the output hold select directly. A beat pushed
+  // while the pin refuses waits in the single entry, and the registered stall
+  // holds advance low until that entry has moved into the output register.
   assign push        = advance & rec_valid;
   assign output_load = !res_tvalid | res_tready;
-  assign have_next   = count_q != 3'd0 || push;
-  assign bypass      = push & output_load & (count_q == 3'd0);
+  assign have_next   = count_q | push;
+  assign bypass      = push & output_load & !count_q;
   assign enqueue     = push & !bypass;
-  assign dequeue     = output_load & (count_q != 3'd0);
-  assign next_beat   = count_q != 3'd0 ? head : incoming;
+  assign dequeue     = output_load & count_q;
+  assign next_beat   = count_q ? entry_q : incoming;
 
-  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic    gclk_entry;
-    record_t entry_q;
+  scd_clock_gate u_cg_entry (
+    .clk         (clk),
+    .enable      (enqueue),
+    .test_enable (scan_en),
+    .gclk        (gclk_entry)
+  );
 
-    scd_clock_gate u_cg_entry (
-      .clk         (clk),
-      .enable      (enqueue && write_index_q == 2'(entry)),
-      .test_enable (scan_en),
-      .gclk        (gclk_entry)
-    );
-
-    always_ff @(posedge gclk_entry) begin
-      entry_q <= incoming;
-    end
-
-    assign queue[entry] = entry_q;
+  always_ff @(posedge gclk_entry) begin
+    entry_q <= incoming;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_index_q <= 2'd0;
-      read_index_q  <= 2'd0;
-      count_q       <= 3'd0;
-    end
-    else begin
-      if (enqueue)
-        write_index_q <= write_index_q + 2'd1;
-      if (dequeue)
-        read_index_q <= read_index_q + 2'd1;
-      count_q <= count_q + 3'(enqueue) - 3'(dequeue);
-    end
+    if (rst)
+      count_q <= 1'b0;
+    else
+      count_q <= (count_q & !dequeue) | enqueue;
   end
 
   // ==========================================================================
@@ -141,7 +122,7 @@ module scd_result
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(enqueue && count_q == 3'(QUEUE_DEPTH) && !dequeue))
+      assert (!(enqueue && count_q && !dequeue))
         else $error("record queue overflow");
     end
   end

@@ -198,14 +198,11 @@ module scd_sad_reduce
     level_4[1] = level_3[2];
   end
 
+  // stage_b_valid_q has no reset of its own. The internal reset opens this
+  // clock gate and clears stage_a_valid_q at its first edge, so the flag is
+  // low from the second edge, well inside the minimum reset.
   always_ff @(posedge gclk_reduce) begin
-    if (rst)
-      stage_b_valid_q <= 1'b0;
-    else
-      stage_b_valid_q <= stage_a_valid_q;
-  end
-
-  always_ff @(posedge gclk_reduce) begin
+    stage_b_valid_q  <= stage_a_valid_q;
     stage_b_q        <= level_4;
     stage_b_column_q <= stage_a_column_q;
     stage_b_group_q  <= stage_a_group_q;
