@@ -434,6 +434,35 @@ def case_pan():
     return stream.beats, "5 x 1024x128", "uniform pan, best windows across two ring words"
 
 
+def clamp_shift(image, rows, columns):
+    """The image moved up and left, with its bottom and right edges replicated."""
+    height, width = image.shape
+    row_index = np.minimum(np.arange(height) + rows, height - 1)
+    column_index = np.minimum(np.arange(width) + columns, width - 1)
+    return image[row_index][:, column_index]
+
+
+def case_edge_sizes():
+    # Each size puts the right edge at another lane of a ring word (Wd mod
+    # 32 = 4, 12, 20, 28 and 28 in the third word) and the bottom edge after
+    # 16, 48, 32, 64 and 64 lines of the last strip. The second frame is the
+    # first moved up and left by whole 16x16 blocks with replicated edges,
+    # so the exact match of the last regions of the last strip lies across
+    # the right and bottom edges.
+    sizes = ((576, 144, 2, 3), (704, 176, 3, 6), (832, 160, 1, 7),
+             (960, 192, 4, 2), (1472, 128, 8, 5))
+    stream = Stream(111)
+    for width, height, rows, columns in sizes:
+        stream.packet(model.Config(width=width, height=height, w_intra=1, w_inter=16,
+                                   shift=10, threshold=4000, gain=150))
+        blocks = stream.rng.integers(0, 256, (height // 16, width // 16))
+        first = np.kron(blocks, np.ones((16, 16), dtype=np.int64)).astype(np.uint8)
+        stream.frame(first)
+        stream.frame(clamp_shift(first, 16 * rows, 16 * columns))
+    return (stream.beats, "2 x 576x144, 704x176, 832x160, 960x192, 1472x128",
+            "right edge at four ring word lanes, short last strips")
+
+
 CASES = {
     "workload":    case_workload,
     "random_a":    case_random_a,
@@ -445,6 +474,7 @@ CASES = {
     "narrow":      case_narrow,
     "ring_wrap":   case_ring_wrap,
     "pan":         case_pan,
+    "edge_sizes":  case_edge_sizes,
 }
 
 LONG_CASES = {

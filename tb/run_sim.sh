@@ -32,7 +32,7 @@ while read -r plusargs; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 900 $sim -f sim/sim_files.f tb/sundance_scd_tb.sv \
+  timeout 900 $sim -f sim/sim_files.f tb/sundance_scd_tb.sv tb/result_queue_bound.sv \
     $plusargs +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) $start" | awk '{printf "%.1f", $1 - $2}')

@@ -14,7 +14,7 @@ mkdir -p "$build/logs" || exit 1
 # ---------------------------------------------------------------------
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
        --top-module sundance_scd_tb \
-       -f sim/sim_files.f tb/sundance_scd_tb.sv \
+       -f sim/sim_files.f tb/sundance_scd_tb.sv tb/result_queue_bound.sv \
        --Mdir "$build/obj" -o sundance_scd_tb \
        > "$build/logs/build.log" 2>&1; then
   tail -n 20 "$build/logs/build.log"

@@ -21,6 +21,8 @@ module sundance_scd_tb;
   localparam int DRAIN_CYCLES        = 600;
   localparam int ERROR_LIMIT         = 8;
   localparam int STRIP_GAP_LIMIT     = 40;
+  localparam int SWEEP_RESETS        = 36;
+  localparam int SWEEP_STRIDE        = 5;
 
   // The port can still complete a transfer at the first two edges that
   // sample rst_n low, because the first reset stage acts through a
@@ -84,6 +86,8 @@ module sundance_scd_tb;
   string       load_error;
   int          seed;
   int          power_on_edges;
+  int          reset_sweep;
+  int          reset_stride;
   real         period_ns;
   bit          started = 1'b0;
 
@@ -103,6 +107,10 @@ module sundance_scd_tb;
     if (name == "random_a" || name == "random_b" || name == "malformed")
       return "random";
     return "none";
+  endfunction
+
+  function automatic int default_sweep(string name);
+    return (name == "reset_mid") ? SWEEP_RESETS : 0;
   endfunction
 
   function automatic string default_ready(string name, string gaps);
@@ -214,7 +222,8 @@ module sundance_scd_tb;
 
     // Watchdog bounds
     silence_limit = (2 * longest_strip > SILENCE_CYCLES) ? 2 * longest_strip : SILENCE_CYCLES;
-    cycle_limit   = 4 * stream_lines + 100 * record_beats + 50000 * segments;
+    cycle_limit   = 4 * stream_lines + 100 * record_beats + 50000 * segments
+                  + reset_sweep * (2 * longest_strip + 1000);
   endtask
 
   initial begin
@@ -226,6 +235,10 @@ module sundance_scd_tb;
       period_ns = 0.74;
     if (!$value$plusargs("reset_edges=%d", power_on_edges))
       power_on_edges = POWER_ON_EDGES;
+    if (!$value$plusargs("reset_sweep=%d", reset_sweep))
+      reset_sweep = default_sweep(test_name);
+    if (!$value$plusargs("reset_stride=%d", reset_stride))
+      reset_stride = SWEEP_STRIDE;
     if (!$value$plusargs("gaps=%s", gap_mode))
       gap_mode = default_gaps(test_name);
     if (!$value$plusargs("ready=%s", ready_mode))
@@ -236,6 +249,8 @@ module sundance_scd_tb;
       reject({"unknown backpressure pattern ", ready_mode});
     if (power_on_edges < MINIMUM_EDGES)
       reject($sformatf("a reset of %0d edges is below the minimum of %0d", power_on_edges, MINIMUM_EDGES));
+    if (reset_sweep < 0 || reset_stride < 1)
+      reject($sformatf("a reset sweep of %0d steps %0d cycles apart", reset_sweep, reset_stride));
 
     if (load_error == "")
       load_case();
@@ -245,6 +260,9 @@ module sundance_scd_tb;
     end else begin
       $display("test %s: %0d stream lines, %0d result beats, %0d segment(s), gaps %s, ready %s, seed %0d, period %0.3f ns, reset %0d edges",
                test_name, stream_lines, record_beats, segments, gap_mode, ready_mode, seed, period_ns, power_on_edges);
+      if (reset_sweep > 0)
+        $display("test %s: %0d resets of %0d edges, %0d to %0d unstalled cycles after the first strip end",
+                 test_name, reset_sweep, MINIMUM_EDGES, 0, (reset_sweep - 1) * reset_stride);
 
       // From a random start the design's internal reset is itself random
       // until rst_n has passed both reset stages, so its assertions are
@@ -271,6 +289,9 @@ module sundance_scd_tb;
   int          reset_target           = 0;
   int          lead_remaining         = 0;
   int          second_reset_countdown = -1;
+  int          sweep_offset           = 0;
+  int          sweep_countdown        = -1;
+  bit          result_refused         = 1'b0;
   int          low_edges              = 0;
   int          since_release          = 0;
   bit          reset_seen             = 1'b0;
@@ -311,6 +332,10 @@ module sundance_scd_tb;
   int          strip_end_cycles [$];
   int          worst_latency          = 0;
   bit          latency_checked        = 1'b0;
+  bit          region_open            = 1'b0;
+  logic [6:0]  region_strip           = '0;
+  int          region_cycle           = 0;
+  int          worst_region_interval  = 0;
 
   // ===================================================================
   // Reporting
@@ -342,12 +367,22 @@ module sundance_scd_tb;
              test_name, received, record_beats, mismatches, errors);
     $display("test %s: %0d input gap cycles, %0d input stall cycles, %0d refused result cycles",
              test_name, gap_cycles, stalled_cycles, refused_cycles);
+    $display("test %s: worst strip latency %0d cycles, worst region interval %0d cycles",
+             test_name, worst_latency, worst_region_interval);
     if (test_name == "workload") begin
       $display("FIGURE samples_per_cycle %0.4f",
                luma_offered == 0 ? 0.0 : 4.0 * real'(luma_taken) / real'(luma_offered));
       $display("FIGURE strip_latency_cycles %0d", worst_latency);
+      $display("FIGURE region_interval_cycles %0d", worst_region_interval);
     end
     $display("FIGURE cycles %0d", last_result_cycle - power_on_edges);
+    if (reset_sweep > 0)
+      $display("test %s: %0d of %0d swept resets applied", test_name, sweep_offset, reset_sweep);
+    if (sweep_offset < reset_sweep) begin
+      errors++;
+      if (errors == 1)
+        first_error = "the stream ended before the reset sweep";
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -408,6 +443,7 @@ module sundance_scd_tb;
         out_segment  = reset_target;
         record_index = record_start[reset_target];
         luma_index   = 0;
+        region_open  = 1'b0;
         strip_end_cycles.delete();
         reset_seen   = 1'b1;
       end
@@ -492,6 +528,18 @@ module sundance_scd_tb;
         report_error($sformatf("result mismatch at line %0d of %s", record_index + 1, exp_path));
       end
       record_index++;
+    end
+
+    // region interval, within one strip
+    if (res_tdata[63:62] === 2'b01) begin
+      if (region_open && res_tdata[61:55] === region_strip &&
+          cycle - region_cycle > worst_region_interval)
+        worst_region_interval = cycle - region_cycle;
+      region_open  = 1'b1;
+      region_strip = res_tdata[61:55];
+      region_cycle = cycle;
+    end else begin
+      region_open = 1'b0;
     end
 
     // strip latency
@@ -622,6 +670,8 @@ module sundance_scd_tb;
       strips_sent++;
     if (second_reset_countdown > 0)
       second_reset_countdown--;
+    if (strip_end && sweep_offset < reset_sweep && sweep_countdown < 0)
+      sweep_countdown = sweep_offset * reset_stride;
     stream_index++;
   endtask
 
@@ -649,7 +699,11 @@ module sundance_scd_tb;
       STREAMING: begin
         if (input_taken)
           note_accepted();
-        if (!pix_tvalid || input_taken) begin
+        if (sweep_countdown == 0) begin
+          sweep_countdown = -1;
+          sweep_offset++;
+          start_reset(segment, MINIMUM_EDGES);
+        end else if (!pix_tvalid || input_taken) begin
           marker = stream[stream_index][67:64];
           if (second_reset_countdown == 0 && marker < 4'h4) begin
             second_reset_countdown = -1;
@@ -726,6 +780,12 @@ module sundance_scd_tb;
         drive_ready();
         drive_stream(input_taken);
       end
+
+      // A refused result holds the design for a cycle, so the sweep counts
+      // only cycles in which it moves on.
+      if (sweep_countdown > 0 && !result_refused)
+        sweep_countdown--;
+      result_refused = res_tvalid === 1'b1 && !res_tready;
 
       // watchdog
       silence++;
