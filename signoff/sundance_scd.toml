@@ -54,6 +54,10 @@ patch  = "tests/unit/faults/line_store_no_wait.patch"
 fails  = "bench"
 
 [[fault]]
+patch  = "tests/unit/faults/finish_steps_no_reset.patch"
+fails  = "bench"
+
+[[fault]]
 patch   = "tests/unit/faults/error_counters_no_reset.patch"
 command = "bash tests/unit/run_reset_start.sh build/unit_fault"
 says    = "0 passed, 6 failed"
