@@ -188,3 +188,48 @@ as the four-entry queue of commit 04383e5. With ``advance`` left free,
 the bound failed. In the reduction every valid flag was low after each
 reset of two or more edges, and a reset of one edge left
 ``stage_b_valid_q`` high.
+
+3. Mutant survivors
+===================
+
+The mutant check draws 30 mutants over all modules and 20 in control
+logic. On the RTL of DR-11 and DR-12 it catches 26 and 16 of them. The
+four survivors of the draw over all modules are given in the following
+table with the reason that no legal input or legal reset shows them.
+The reasons come from the RTL and from runs on copies of the RTL with
+the change applied by hand, as each row says. Two of them mark logic
+that serves no function on legal inputs. Both are kept, because each is
+a few gates of logic shared with cases that need it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Why no legal input shows it
+     - Finding
+   * - Upper column limit (Wd - 4) in the search's first-step plan
+     - The plan of step 0 starts at column 4R - 32, at most Wd - 36, so
+       the upper clamp never applies there. The same change in both
+       copies of the plan fails 11 of the 12 bench runs.
+     - the upper clamp of the first-step plan is dead logic on legal
+       inputs
+   * - ``finish_q`` guard of the strip logic's pair firing
+     - The next strip's first pair comes at least about 1,100 advancing
+       cycles after a strip's last, since a strip is at least 2,048
+       beats, while the finishing steps take 9 cycles. An assertion that
+       no pair is ready while a strip record is finishing held in the 12
+       bench runs and in 8 more with random or patterned refusal.
+     - the guard is dead logic on legal inputs
+   * - Bit 1 of ``bottom_limit_q`` inverted with its hold path
+     - The inverted bit also feeds the register's hold path, so it
+       toggles at every edge that does not reload it, and it is read
+       only an odd number of edges after each load, when it shows the
+       true value.
+     - none
+   * - Reset value of ``res_stall``
+     - A stall flag of 1 holds the stages only during reset and for one
+       cycle after it, while the ports are closed and nothing is in
+       flight. A copy with the change passes the 12 bench runs and the 3
+       unit runs.
+     - none
