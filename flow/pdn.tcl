@@ -52,9 +52,12 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # stacks from the M9 straps that cross them.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-# Two columns of cuts keep each stack's M5 and M7 pads narrower than
-# the 640 nm that those layers allow across their direction.
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+# A full-width stack under a 1.6 um strap breaks the width limit of its M5
+# and M7 pads, so the columns of cuts are capped. Each stack still has a
+# single V5 cut, the largest resistance in it, so the drop over a macro
+# falls with the number of straps that cross it.
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 \
+  -max_columns $sram_stack_columns
 
 pdngen
 

@@ -87,12 +87,18 @@ set rail_width        0.018
 set row_pitch         0.54
 set m9_width          1.6
 set m9_spacing        1.0
-set m9_pitch          10.8
+# A VDD and VSS pair every 5.4 um keeps every rail end beside a macro
+# within about 6 um of a stack, and crosses each SRAM at three to six
+# places along every supply bar.
+set m9_pitch          5.4
 # M8 runs along the rails, so a wide strap would hide the rails of the
 # other net from their stacks. Each M8 strap is kept narrow and centred
 # on a rail of its own net, and the pitch is a whole number of rail pairs.
 set m8_width          0.224
 set m8_pitch          [expr {20 * $row_pitch}]
+# Four columns of cuts at 0.114 um give the SRAM stacks 366 nm pads on
+# M5 and 374 nm on M7, under the 480 and 640 nm those layers allow.
+set sram_stack_columns 4
 
 # ---------------------------------------------------------------------
 # Placement
