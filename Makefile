@@ -22,7 +22,7 @@ RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-sizes floorplan place floorplan-check early image doc-image test FORCE \
-        cts route final gds equiv eco views
+        cts route final gds equiv eco views net-slew buffer-counts
 all: place
 
 # ---------------------------------------------------------------------
@@ -109,7 +109,8 @@ $(LAYOUT_DIR)/5_scan_swap.odb: $(STAMPS)/5_scan_swap.sha
 place: $(LAYOUT_DIR)/6_place.odb image floorplan-check
 
 $(STAMPS)/6_place.sha: $(LAYOUT_DIR)/5_scan_swap.odb FORCE
-	$(call stamp,flow/place.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_DIR)/5_scan_swap.odb)
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/tree_builder.tcl \
+	  $(SETTINGS) $(FUNC_SDC) $(LAYOUT_DIR)/5_scan_swap.odb)
 
 $(LAYOUT_DIR)/6_place.odb: $(STAMPS)/6_place.sha
 	$(call run_layout,flow/place.tcl,$(LAYOUT_DIR)/6_place.log)
@@ -145,7 +146,7 @@ LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC)
 cts: $(LAYOUT_DIR)/8_cts_repair.odb
 
 $(STAMPS)/7_cts.sha: $(LAYOUT_DIR)/6_place.odb FORCE
-	$(call stamp,flow/cts.tcl $(LOADER) $(LAYOUT_DIR)/6_place.odb)
+	$(call stamp,flow/cts.tcl flow/tree_builder.tcl flow/scan_reorder.tcl $(LOADER) $(LAYOUT_DIR)/6_place.odb)
 
 $(LAYOUT_DIR)/7_cts.odb: $(STAMPS)/7_cts.sha
 	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
@@ -179,12 +180,30 @@ $(LAYOUT_DIR)/10_droute.odb: $(STAMPS)/10_droute.sha
 	$(call run_layout,flow/detail_route.tcl,$(LAYOUT_DIR)/10_droute.log)
 
 # ---------------------------------------------------------------------
+# ECO on the routed layout
+# ---------------------------------------------------------------------
+# The stage repairs what routing left, on extracted wires, and passes
+# the layout on unchanged when nothing is left. ECO_SCRIPT may name hand
+# edits, made in its first round.
+ECO_SCRIPT ?=
+
+eco: $(LAYOUT_DIR)/11_eco.odb
+
+$(STAMPS)/11_eco.sha: $(LAYOUT_DIR)/10_droute.odb FORCE
+	$(call stamp,flow/eco.tcl flow/tree_builder.tcl $(LOADER) $(SHIFT_SDC) $(LAYOUT_DIR)/10_droute.odb \
+	  $(ECO_SCRIPT),ECO_SCRIPT=$(ECO_SCRIPT))
+
+$(LAYOUT_DIR)/11_eco.odb: $(STAMPS)/11_eco.sha
+	ECO_SCRIPT=$(ECO_SCRIPT) $(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/11_eco.log)
+	@cat $(LAYOUT_DIR)/reports/eco_summary.txt
+
+# ---------------------------------------------------------------------
 # Final views and GDS
 # ---------------------------------------------------------------------
 final: $(LAYOUT_DIR)/final.odb
 
-$(STAMPS)/final.sha: $(LAYOUT_DIR)/10_droute.odb FORCE
-	$(call stamp,flow/finish.tcl $(LOADER) $(LAYOUT_DIR)/10_droute.odb)
+$(STAMPS)/final.sha: $(LAYOUT_DIR)/11_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(LOADER) $(LAYOUT_DIR)/11_eco.odb)
 
 $(LAYOUT_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run_layout,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
@@ -215,14 +234,29 @@ equiv: $(LAYOUT_DIR)/final.odb
 	$(call run_equivalence,$(LAYOUT_DIR)/final.v,$(EQUIV_DIR))
 
 # ---------------------------------------------------------------------
-# ECO on the final layout
+# Records of the wide nets and of the buffers
 # ---------------------------------------------------------------------
-# ECO_SCRIPT names the edits, which run on a copy of the final database.
-ECO_SCRIPT ?=
+# Worst slew of each wide net group at SS; NET_SLEW_SPEF gives extracted
+# parasitics, else the wires are estimated.
+NET_SLEW_SPEF ?=
 
-eco: $(LAYOUT_DIR)/final.odb
-	@test -n "$(ECO_SCRIPT)" || { echo "eco: give ECO_SCRIPT=FILE"; exit 1; }
-	ECO_SCRIPT=$(ECO_SCRIPT) $(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
+net-slew: $(LAYOUT_DIR)/final.odb
+	NET_SLEW_SPEF=$(NET_SLEW_SPEF) $(call run_layout,scripts/report_net_slew.tcl,$(LAYOUT_DIR)/net_slew.log)
+	@cat $(LAYOUT_DIR)/reports/net_slew.txt
+
+# Buffers and inverters by cause, and those new in each stage
+BUFFER_STAGES := 5_scan_swap 6_place 7_cts 8_cts_repair 9_groute 11_eco final
+BUFFER_OUT    ?= $(LAYOUT_DIR)/reports
+
+buffer-counts: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(BUFFER_OUT)
+	@before=; for stage in $(BUFFER_STAGES); do \
+	  BUFFER_STAGE=$$stage BUFFER_BEFORE=$$before BUFFER_OUT=$(BUFFER_OUT) LAYOUT_DIR=$(LAYOUT_DIR) \
+	    $(LAYOUT_TOOL) -exit scripts/count_buffers.tcl > $(BUFFER_OUT)/buffers_$$stage.log 2>&1 \
+	    || { tail -20 $(BUFFER_OUT)/buffers_$$stage.log; exit 1; }; \
+	  before=$(BUFFER_OUT)/buffers_$$stage.txt; \
+	done
+	@cat $(addprefix $(BUFFER_OUT)/buffers_,$(addsuffix _summary.txt,$(BUFFER_STAGES)))
 
 test:
 	python3 -m pytest -q tests/test_check_floorplan.py

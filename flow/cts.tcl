@@ -14,6 +14,22 @@ source flow/corners.tcl
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------------
+# scan_en of the clock gates
+# ---------------------------------------------------------------------
+# The tree builder moves the clock gates towards the clock root, away
+# from the branch that placement built for their scan enables, so the
+# branch is built again where they now stand.
+source flow/tree_builder.tcl
+set gate_nets [gate_branch]
+puts "Trees: worst estimated slew (ps) [format %.1f [size_trees $gate_nets]]"
+foreach net $gate_nets {
+  $net setDoNotTouch 1
+}
+
+# Scan chains by clock leaf
+source flow/scan_reorder.tcl
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -1,51 +1,213 @@
 # =====================================================================
-# eco.tcl : incremental edit and reroute of the final layout
+# eco.tcl : repair of what routing left, then incremental reroute
 # =====================================================================
 
 source flow/settings.tcl
-set start final
+set start 10_droute
 source flow/corners.tcl
+source flow/tree_builder.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/sundance_scd_func.sdc
-set_propagated_clock [all_clocks]
-if {[file exists $layout/final.spef]} {
-  read_spef -corner ss $layout/final.spef
-  read_spef -corner ff $layout/final.spef
+set rules $platform/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------
+# Checks on extracted wires
+# ---------------------------------------------------------------------
+# Setup and hold at SS and FF in the functional mode, hold in the shift
+# mode, and the slew and capacitance limits in both, all as constrained.
+# The extra SRAM hold margin of the earlier repairs covered estimated
+# wires, so it is not asked for here. scan_en is held by case analysis
+# in both modes, so its limits are read with the case lifted.
+proc read_mode {mode} {
+  read_sdc constraints/sundance_scd_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc limit_drivers {} {
+  set drivers {}
+  foreach check {-max_slew -max_capacitance} {
+    with_output_to_variable text { report_check_types $check -violators -digits 1 }
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_property $driver instance]]
+      }
+    }
+  }
+  lsort -unique $drivers
+}
+
+# Returns the misses and the drivers over a limit
+proc check_routed {label} {
+  global layout rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $layout/11_eco.spef
+  set misses {}
+  set drivers {}
+  foreach mode {func scan_shift} {
+    read_mode $mode
+    read_spef -corner ss $layout/11_eco.spef
+    read_spef -corner ff $layout/11_eco.spef
+    set setup [sta::worst_slack -max]
+    set hold  [sta::worst_slack -min]
+    if {$mode eq "func" && $setup < 0} { lappend misses "setup $mode [format %.1f $setup] ps" }
+    if {$hold < 0} { lappend misses "hold $mode [format %.1f $hold] ps" }
+    unset_case_analysis [get_ports scan_en]
+    set over [limit_drivers]
+    if {$over ne ""} { lappend misses "limits $mode [llength $over] drivers" }
+    lappend drivers {*}$over
+    puts [format "ECO %s: %s setup %.1f ps, hold %.1f ps, %d drivers over a limit %s" \
+            $label $mode $setup $hold [llength $over] $over]
+  }
+  read_mode func
+  read_spef -corner ss $layout/11_eco.spef
+  read_spef -corner ff $layout/11_eco.spef
+  list $misses [lsort -unique $drivers]
 }
 
 # ---------------------------------------------------------------------
 # Edits
 # ---------------------------------------------------------------------
-# The edit script changes the netlist and appends every net whose pins
-# it changed or moved to eco_nets.
-set eco_nets {}
-remove_fillers
-global_route -start_incremental
-source $::env(ECO_SCRIPT)
-
-global_connect
-detailed_placement
-check_placement
-
-# Wires of the touched nets are removed, so the router lays them anew
-foreach net $eco_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# A cell's footprint and place, and a net's pins, before the edits, so
+# that the nets whose wires no longer fit are found after them.
+proc layout_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    dict set state i:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    set pins [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+    dict set state n:[$net getName] $pins
+  }
+  return $state
 }
-global_route -end_incremental
+
+proc touched_nets {before} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    set key i:[$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $key] && [dict get $before $key] eq $now} continue
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} { lappend nets [$term getNet] }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set key n:[$net getName]
+    set pins [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+    if {![dict exists $before $key] || [dict get $before $key] ne $pins} { lappend nets $net }
+  }
+  lsort -unique $nets
+}
+
+# The next drive of the same function: buffers and inverters by their
+# ladders, other cells by name
+proc stronger {inst} {
+  set cell [[$inst getMaster] getName]
+  set ladder [expr {[string match INV* $cell] ? $::tree_inverters : $::tree_buffers}]
+  if {[regexp {^(BUF|INV)x} $cell]} {
+    regsub {_ASAP7_75t_(L|SL)$} $cell {_ASAP7_75t_L} base
+    set next [next_size $base $ladder]
+    if {$next ne "" && [string match *_SL $cell]} { regsub {_L$} $next {_SL} next }
+    return $next
+  }
+  if {![regexp {^(.*)x([0-9]+)f?_(ASAP7.*)$} $cell -> stem drive tail]} { return "" }
+  set best ""
+  set best_drive 99
+  foreach lib [$::db getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp "^${stem}x(\\[0-9\\]+)f?_${tail}\\$" [$master getName] -> size]} continue
+      if {$size > $drive && $size < $best_drive} {
+        set best [$master getName]
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+# Hand edits come from ECO_SCRIPT, if one is named, and are made in the
+# first round.
+set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
+set eco_nets {}
+file delete $reports/eco_drc.rpt
+lassign [check_routed before] misses drivers
+set rounds 0
+while {($misses ne "" || ($eco_script ne "" && $rounds == 0)) && $rounds < $eco_rounds} {
+  incr rounds
+  set before [layout_state]
+  global_route -start_incremental
+  if {$rounds == 1 && $eco_script ne ""} { source $eco_script }
+
+  # Drivers over a limit take the next drive up. Tree nets are kept from
+  # repair, so this is the only change they get.
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set cell [stronger $inst]
+    if {$cell ne ""} { $inst swapMaster [$db findMaster $cell] }
+  }
+
+  # Timing on global-route estimates for the nets that change
+  estimate_parasitics -global_routing
+  if {[lsearch -glob $misses "setup*"] >= 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[lsearch -glob $misses "hold func*"] >= 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {[lsearch -glob $misses "hold scan_shift*"] >= 0} {
+    read_mode scan_shift
+    repair_timing -hold -hold_margin $hold_margin
+    read_mode func
+  }
+
+  global_connect
+  detailed_placement
+  check_placement
+
+  # Wires of the touched nets are removed, so the router lays them anew
+  set touched [touched_nets $before]
+  lappend eco_nets {*}$touched
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  puts "ECO round $rounds: [llength $drivers] drivers made stronger, [llength $touched] nets rerouted"
+
+  lassign [check_routed "round $rounds"] misses drivers
+}
 
 # ---------------------------------------------------------------------
-# Reroute and fill
+# Summary
 # ---------------------------------------------------------------------
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement
+# Misses that the rounds did not mend stop the stage, so that sign-off
+# never reads them unnoticed.
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set report [open $reports/eco_drc.rpt]
+  set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
+  close $report
+}
+set summary [open $reports/eco_summary.txt w]
+puts $summary "eco_rounds        $rounds"
+puts $summary "eco_nets          [llength [lsort -unique $eco_nets]]"
+puts $summary "router_violations $markers"
+puts $summary "misses_left       [llength $misses]"
+foreach miss $misses { puts $summary "  $miss" }
+close $summary
+if {$rounds == 0} { puts "ECO: nothing left to repair" }
 
-write_db  $layout/eco.odb
-write_def $layout/eco.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $layout/eco.v
-puts "ECO: [llength $eco_nets] nets rerouted"
+write_db $layout/11_eco.odb
+if {$misses ne "" || $markers > 0} {
+  error "ECO left [llength $misses] misses and $markers router violations, see reports/eco_summary.txt"
+}

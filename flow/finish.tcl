@@ -3,7 +3,7 @@
 # =====================================================================
 
 source flow/settings.tcl
-set start 10_droute
+set start 11_eco
 source flow/corners.tcl
 
 set ::clock_tree_built 1

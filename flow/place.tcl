@@ -33,9 +33,11 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 # scan_en is under case analysis, which the port buffering passes over,
-# yet it switches in shift mode and fans out to every scan flop.
+# yet it switches in shift mode and fans out to every scan flop. The
+# port buffer is the root of its tree.
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L \
   -buffer_name scan_en_port -net_name scan_en_core
+source flow/fanout_trees.tcl
 repair_design -case_ports
 
 # ---------------------------------------------------------------------

@@ -39,11 +39,12 @@ set site            asap7sc7p5t
 set utilization     62.0
 set aspect_ratio    1.6
 # Cell area added to the scan netlist by repair, clock tree and hold
-# buffers, taken at the middle of the expected 8 to 24 %. The scan flops
+# buffers. With the chains ordered by clock leaf, few scan links need
+# hold buffers, and routed runs grew by 7 to 8 %. The scan flops
 # themselves are counted exactly, from the twins below.
-set cell_growth     0.16
+set cell_growth     0.08
 # Part of that growth still to come once the design is placed
-set growth_after_placement 0.09
+set growth_after_placement 0.03
 set core_margin     2.16
 set channel_minimum 14.0
 
@@ -115,6 +116,32 @@ set scan_strip        10.0
 set scan_out_gate     AND2x2_ASAP7_75t_L
 set scan_out_buffer   BUFx4_ASAP7_75t_L
 
+# Buffer trees of the wide nets
+# The slew target, at SS with estimated wires, keeps about a third of
+# the 320 ps limit in hand for the routed parasitics.
+set tree_slew_target   200
+set tree_buffers       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_inverters     {INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L
+                        INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L}
+set tree_buffer        BUFx4_ASAP7_75t_L
+set tree_inverter      INVx4_ASAP7_75t_L
+# Longest wire from a tree cell to one it drives, in um
+set tree_reach         80
+# Loads of a leaf buffer, then of the buffers on each level above
+set scan_en_sizes      {32 8 4}
+set scan_en_gate_sizes {8 4}
+set reset_register     {u_reset.rst$*}
+set reset_sizes        {24 4}
+set advance_sources    {u_intake.starve_q* u_result.res_stall*}
+set enable_buffer      BUFx12f_ASAP7_75t_L
+set enable_inverter    INVx8_ASAP7_75t_L
+set enable_sizes       {8}
+set enable_top         8
+set enable_min_fanout  12
+set enable_root_drive  4
+set enable_drive_limit 6
+
 # ---------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------
@@ -138,6 +165,9 @@ foreach cell $sram_cells {
 set clock_max_skew    30
 set clock_max_slew    45
 
+# Scan chains are laid again by clock leaf, taken in strips this high
+set scan_leaf_strip   20.0
+
 # ---------------------------------------------------------------------
 # Repair after the tree
 # ---------------------------------------------------------------------
@@ -152,6 +182,9 @@ set sram_hold_extra   15
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
+# Rounds of repair and reroute on the routed layout, at most
+set eco_rounds        2
+
 # Plain fillers only: the decap cells carry M1 shapes that can break
 # spacing to wires once the design is routed.
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
