@@ -216,16 +216,6 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # ---------------------------------------------------------------------
-# Hand-off views: one Liberty view a corner, and the LEF abstract
-# ---------------------------------------------------------------------
-views: $(LAYOUT_DIR)/views/sundance_scd.lef
-
-$(LAYOUT_DIR)/views/sundance_scd.lef: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	VIEW_CORNER=SS $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_SS.log)
-	VIEW_CORNER=FF $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_FF.log)
-	VIEW_CORNER=TT $(call run_layout,flow/views.tcl,$(LAYOUT_DIR)/views_TT.log)
-
-# ---------------------------------------------------------------------
 # Equivalence of the final netlist with the RTL
 # ---------------------------------------------------------------------
 EQUIV_DIR := $(BUILD)/equiv
@@ -263,3 +253,4 @@ test:
 
 include ci.mk
 include scripts/checks.mk
+include handoff.mk

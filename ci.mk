@@ -66,11 +66,13 @@ slack-check:
 # ---------------------------------------------------------------------
 # Full sign-off: rebuild to GDS, the sign-off command and own checks
 # ---------------------------------------------------------------------
-SIGNOFF_OUT ?= $(BUILD)/signoff/sundance_scd
+SIGNOFF_OUT   ?= $(BUILD)/signoff/sundance_scd
+# Parallel jobs and --record, for example
+SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) gds equiv
-	signoff run signoff/sundance_scd.toml --out $(SIGNOFF_OUT); \
+	$(MAKE) gds equiv handoff
+	signoff run signoff/sundance_scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) checks floorplan-routed; checks=$$?; \
 	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
