@@ -573,28 +573,29 @@ beat after reset starts frame 0 with no reference.
 The outline is a 1.6:1 rectangle at 62% utilization, counting standard
 cells, taps and macros over the core area. The core is sized from the
 synthesized netlist for the routed cell area, with every flop counted
-as its scan twin. The figures below come from the placement run of
-commit 02476d9 with two intra lanes (Sundance-SCD Runs, Run 01), and
-the derivation is given in the following table.
+as its scan twin. The figures below are those of the floorplan of the
+release layout (Sundance-SCD Runs, Run 06), and the derivation is given
+in the following table.
 
 ==================================================  ==============
 Item                                                Value
 ==================================================  ==============
 Macro area (17 + 2 + 1 macros)                      50,651 um2
-Synthesized cell area, flops as scan twins          14,395 um2
-Growth allowance through repair, tree and hold      16%
-Routed area estimate                                67,349 um2
+Synthesized cell area, flops as scan twins          14,312 um2
+Growth allowance through repair, tree and hold      8%
+Routed area estimate                                66,108 um2
 Tap allowance, estimated from the row count         about 700 um2
-Core area at 62%                                    109,750 um2
-Core, 970 rows of 0.27 um, width snapped to sites   419.04 x 261.90 um
-Die, with a 2.16 um margin on each side             423.36 x 266.22 um
+Core area at 62%                                    107,944 um2
+Core, 962 rows of 0.27 um, width snapped to sites   415.584 x 259.740 um
+Die, with a 2.16 um margin on each side             419.904 x 264.060 um
 ==================================================  ==============
 
-The 16% allowance is the middle of the growth of 8 to 24% expected from
-the scan netlist to routing. The same run placed the cells at 60.24%
-utilization and projects 61.48% once routed, with the 9% of growth
-still to come after placement. The core is set again after the first
-routed run and then frozen.
+The first routed runs grew by 16 to 24% from the scan netlist, most of
+it hold buffers on scan links between clock leaves. Since the chains
+are laid by clock leaf after the tree (section 12.4), routing adds 7 to
+8%, and the allowance is 8%, of which 3% comes after placement. The die
+is 110,879 um2, inside the 112,710 um2 of the outline frozen with the
+RTL (423.36 x 266.22 um).
 
 12.2 Macros
 -----------
@@ -608,9 +609,9 @@ the following table.
 =========  ===================================================  ========  =========
 Row        Macros, west to east                                 Channels  Width
 =========  ===================================================  ========  =========
-North      ring banks 0 to 8, in facing pairs 0-1, 2-3, 4-5,     5         23.96 um
+North      ring banks 0 to 8, in facing pairs 0-1, 2-3, 4-5,     5         23.27 um
            6-7, with bank 8 facing the east edge
-South      line store 0 and 1 as a facing pair, then ring       5         23.92 um
+South      line store 0 and 1 as a facing pair, then ring       5         23.23 um
            banks 16 to 9 in facing pairs 16-15 to 10-9
 =========  ===================================================  ========  =========
 
@@ -619,7 +620,7 @@ channel, next to its pins. The ring order runs along the north row and
 back along the south row, so accumulator neighbors are in the same or
 the next channel, except banks 8 to 9 and 16 to 0, which cross the
 center band. The half-sum macro (R0) stands on the east line-store
-macro, with its pins toward the intake. The center band, 93.9 um high
+macro, with its pins toward the intake. The center band, 91.7 um high
 between the rows, holds the port registers and intake in the west, the
 ring control, edge buses and reduction in the middle, and the strip
 logic and results in the east.
@@ -633,11 +634,20 @@ the west edge, and the result stream, ``refresh_pulse`` and
 pins). Signals route on M2 to M7 and the clock on M4 to M7.
 
 M8 and M9 carry power only. The M9 straps are 1.6 um wide with a VDD
-and VSS pair every 10.8 um. The M8 straps are 0.224 um wide, each
+and VSS pair every 5.4 um. The M8 straps are 0.224 um wide, each
 centered on an M1 rail of its own net, every 20 rows (10.8 um), because
 a wider strap along the rails would hide the other net's rails from
 their via stacks. The stacks run from the M1 and M2 rails to M9 at a
 cut pitch of 0.114 um, and from M9 to the macros' M4 supply bars.
+
+The macro stacks set the static drop. A stack under a full 1.6 um strap
+would give M5 and M7 pads wider than those layers allow across their
+direction (640 nm on M7), so each stack has four columns of cuts at
+0.114 um, which gives pads of 366 nm on M5 and 374 nm on M7. At a strap
+pitch of 5.4 um each supply bar of a macro is crossed at three to six
+places. With the grid of 10.8 um and two columns of cuts, the VDD drop
+was 2.49% against the 2.5% limit (Sundance-SCD Runs, Run 04). The drop
+of the release layout is given in Sundance-SCD Runs, Run 06.
 
 12.4 Clock gating and scan
 --------------------------
@@ -673,8 +683,24 @@ of Sundance-SCD Runs, Run 04.
 Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
 twins after the floorplan and stitched by location after global
 placement, in horizontal bands of 10 um taken west to east and back.
-Run 01 gave 16 chains of 1,433 to 1,434 flops. The scan flops have only
-an inverted output, so each link inverts the shifted value.
+Once the clock tree is built, each chain is laid again so that it takes
+the flops of one clock leaf after another, in bands of 20 um, with the
+same head, tail port and length. A link inside one leaf sees almost no
+clock skew, so it needs no hold buffer in the shift mode. Run 01 gave
+16 chains of 1,433 to 1,434 flops. The scan flops have only an inverted
+output, so each link inverts the shifted value.
+
+``scan_en``, the internal reset and ``advance`` with the wide clock-gate
+enables are distributed by buffer trees that the flow builds after
+global placement. The sinks are grouped by location, one buffer drives
+each group from its centroid, and the levels above are built the same
+way, with a repeater for every 80 um of wire. Every tree cell is sized
+for a slew of at most 200 ps at SS on estimated wires, which leaves
+margin under the 320 ps limit of the library for the routed
+parasitics. The ``scan_en`` and reset trees are kept out of timing
+repair. ``advance`` and the enables have one level of large buffers
+under a stronger driver, and timing repair may still resize them,
+because they lie on the block's most critical control path.
 
 12.5 Size
 ---------
