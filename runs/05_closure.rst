@@ -107,10 +107,23 @@ Supply pin shapes    39 a net on M9                  77 and 78 on M9
 DRC                  0                               0
 ===================  ==============================  ==============================
 
-The worst drop lies on clock buffers in the channels of the south
-macro row, where the rails end at the macros' halos. The drops assume
-the specification's macro power estimates and are estimates
-themselves.
+The worst drop was not in the SRAMs. Before and after, it lies on a
+clock buffer at the end of a standard-cell row beside a macro halo,
+where the M1 and M2 rails ran up to 11.3 um past the last rail stack
+(1.42 mV/um along the rail in the base). With stacks every 5.4 um the
+longest rail end is 5.9 um. The worst macro is the half-sum macro,
+whose drop fell from 6.61 to 3.21 mV on VDD and from 8.37 to 3.70 mV on
+VSS. The stacks per macro doubled (654 and 660 on a 256x256 macro), and
+each stack has four cuts on V4, V6, V7 and V8 and one on V5, about
+20 ohm in series against 29 ohm before.
+
+Sign-off feeds every M9 strap as an ideal supply, so doubling the
+straps also doubles the feed points, and part of the gain comes from
+that model. The variant that would separate the two (10.8 um pitch with
+four-column stacks) was not run. The wider stacks add markers in two
+rule classes that sign-off does not judge (V4.M5.AUX.2 and V6.M7.AUX.2,
+about 2,440 each). The drops assume the specification's macro power
+estimates and are estimates themselves.
 
 4. A run that failed: inverted scan enable
 ==========================================
