@@ -16,15 +16,13 @@ leave on the east edge toward rate control. The function, ports and
 records are given in the specification and the interface description
 (Sundance-SCD Specification; Sundance-SCD Interface).
 
-The figures in this document come from one layout. Run A is ``make
-handoff`` and the sign-off clock check on the layout built at commit
-c5c0b86, which has 101,006 routed cells. Its DEF is identical to that
-of Run B, the whole sign-off run on commit 2e5becc (Sundance-SCD Runs,
-Run 04), so the figures of the two runs stand together. The layout
-will be built again for release with a changed power grid and new
-buffer trees. The views are then regenerated from that build, and the
-figures that the level above depends on are to be taken again from it.
-Those places read "(figure of the release run)".
+The figures in this document come from the release layout, built at
+commit 876ec10, which holds 93,236 cells besides taps, fillers and
+macros. The views and the figures marked as hand-off come from ``make
+handoff`` on that layout (the hand-off reports of the release layout,
+commit 876ec10). The sign-off figures come from the whole sign-off run
+of the same commit (Sundance-SCD Runs, Run 06), whose routed DEF, LEF,
+Liberty models and parasitics are identical to those of the hand-off.
 
 2. Views
 ========
@@ -35,26 +33,26 @@ Those places read "(figure of the release run)".
 ``make handoff`` writes every view from the routed database into
 ``$(BUILD)/handoff/``. It depends on the routed database through a
 content stamp, so it is rebuilt whenever the layout, the view scripts,
-the layout settings or the constraints change. On Run A it took about
-75 s with ``THREADS=4`` once the layout existed. The views are listed in
-the following table.
+the layout settings or the constraints change. On the release layout
+it took 41 s with eight threads once the layout existed. The views are
+listed in the following table.
 
 ==========================================  ============  ==================================================
-File                                        Size, Run A   Content and origin
+File                                        Size          Content and origin
 ==========================================  ============  ==================================================
-``sundance_scd.gds``                        239 MB        layout merged with the SRAM and cell layouts, a
+``sundance_scd.gds``                        252 MB        layout merged with the SRAM and cell layouts, a
                                                           copy of the flow's final GDS
-``sundance_scd.lef``                        39 kB         abstract with the outline, 171 signal pins, the
+``sundance_scd.lef``                        42 kB         abstract with the outline, 171 signal pins, the
                                                           supply pins on M8 and M9 and the obstructions
-``sundance_scd_func_{SS,TT,FF}.lib``        390-401 kB    timing model of the functional mode, one a corner
-``sundance_scd_scan_shift_{SS,TT,FF}.lib``  417-429 kB    timing model of the scan shift mode, one a corner
+``sundance_scd_func_{SS,TT,FF}.lib``        393-437 kB    timing model of the functional mode, one a corner
+``sundance_scd_scan_shift_{SS,TT,FF}.lib``  420-467 kB    timing model of the scan shift mode, one a corner
 ``sundance_scd.v``                          13 MB         routed netlist without fillers and taps
-``sundance_scd_lvs.v``                      101 MB        routed netlist with VDD and VSS connections and
+``sundance_scd_lvs.v``                      98 MB         routed netlist with VDD and VSS connections and
                                                           every tap and filler, for LVS above
-``sundance_scd_{SS,TT,FF}.spef``            168 MB each   extracted parasitics, one a corner
-``sundance_scd_{func,scan_shift}_*.sdc``    79-81 kB      constraints of each mode and corner as timed
-``sundance_scd.odb``                        525 MB        routed database
-``sundance_scd.def``                        246 MB        routed database as DEF
+``sundance_scd_{SS,TT,FF}.spef``            167 MB each   extracted parasitics, one a corner
+``sundance_scd_{func,scan_shift}_*.sdc``    74-80 kB      constraints of each mode and corner as timed
+``sundance_scd.odb``                        523 MB        routed database
+``sundance_scd.def``                        261 MB        routed database as DEF
 ``sundance_scd.sha256``                     2 kB          checksums of all of the above
 ==========================================  ============  ==================================================
 
@@ -94,9 +92,9 @@ following table.
 ==========  ================  ==================  ================
 Corner      ``res_tvalid``    ``res_tdata[0]``    ``pix_tready``
 ==========  ================  ==================  ================
-SS          519.4 ps          506.2 ps            507.5 ps
-TT          391.7 ps          368.0 ps            370.0 ps
-FF          318.7 ps          288.4 ps            290.6 ps
+SS          510.6 ps          488.6 ps            466.2 ps
+TT          386.2 ps          367.6 ps            342.6 ps
+FF          315.2 ps          299.0 ps            271.9 ps
 ==========  ================  ==================  ================
 
 These figures hold the clock tree delay of section 5.
@@ -114,10 +112,10 @@ instance's prefix.
 3. Outline and pins
 ===================
 
-The die is 423.36 x 266.22 um, with the core 2.16 um inside it on
-every side (419.04 x 261.90 um). The LEF obstructs M1 to M9 and the
-threshold-voltage layers over the whole outline, so no wire of the
-level above may cross the block. Signals reach the pins from the west
+The die is 419.904 x 264.060 um (110,879 um2), with the core 2.16 um
+inside it on every side (415.584 x 259.740 um). The LEF obstructs M1
+to M9 and the threshold-voltage layers over the whole outline, so no
+wire of the level above may cross the block. Signals reach the pins from the west
 and east edges only. The pins are given in the following table.
 
 .. list-table::
@@ -132,27 +130,27 @@ and east edges only. The pins are given in the following table.
      - west
      - M4
      - 68
-     - 112.13 to 175.99
+     - 112.13 to 173.88
    * - ``clk``, ``rst_n``, ``scan_en``
      - west
      - M4
      - 3
-     - 117.02 to 126.17
+     - 113.09 to 126.94
    * - ``scan_in[15:0]``
      - west
      - M4
      - 16
-     - 171.07 to 175.42
+     - 118.18 to 173.30
    * - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``res_tready``, ``refresh_pulse``
      - east
      - M4
      - 68
-     - 112.13 to 122.33
+     - 112.13 to 118.58
    * - ``scan_out[15:0]``
      - east
      - M4
      - 16
-     - 114.91 to 117.82
+     - 118.66 to 120.12
    * - ``VDD``, ``VSS``
      - over the core
      - M8, M9
@@ -170,26 +168,30 @@ the obstructions.
 
 The block has one supply pair, VDD and VSS, and no power domains. M8
 and M9 carry power only, and both supply pins of the LEF hold every M8
-and M9 strap, with ``USE POWER`` and ``USE GROUND``. The straps of Run
-A are given in the following table.
+and M9 strap, with ``USE POWER`` and ``USE GROUND``. The straps of the
+release layout, as the committed LEF gives them, are listed in the
+following table.
 
 ======  ==========  ========  ========================  ============================================
 Layer   Direction   Width     Pitch of each net         Extent
 ======  ==========  ========  ========================  ============================================
-M9      vertical    1.6 um    10.8 um, VSS 2.6 um west  full core height, 39 straps a net
+M9      vertical    1.6 um    5.4 um, VSS 2.6 um west   full core height, 76 VDD and 77 VSS straps
                               of each VDD strap
 M8      horizontal  0.224 um  10.8 um, VSS 5.13 um      full width across the center band, and
-                              above each VDD strap      between the macros in the macro rows
+                              above each VDD strap      between the macros in the macro rows, 24
+                                                        rows of each net
 ======  ==========  ========  ========================  ============================================
 
-The first VDD strap on M9 lies at x = 9.36 um and the first on M8 is
-centered at y = 7.83 um. Each M8 strap is centered on a cell rail of
-its own net. The rails join M9 through via stacks, and each SRAM's M4
-supply bars join the M9 straps that cross them through stacks with two
-columns of cuts, as in the current build. The grid over the SRAMs is
-being changed for release, so the M9 pitch and the SRAM connection are
-to be read from the release LEF (figure of the release run). The grid
-above connects to the M9 straps, and may also land on the M8 straps.
+The first VDD strap on M9 spans x = 6.66 to 8.26 um and the first VSS
+strap x = 4.06 to 5.66 um. The first M8 strap of VDD is centered at
+y = 7.83 um. The M8
+rows are cut at the macros, so the LEF holds 90 VDD and 87 VSS shapes
+on M8. Each M8 strap is centered on a cell rail of its own net. The
+rails join M9 through via stacks, and each SRAM's M4 supply bars join
+the M9 straps that cross them through stacks with four columns of cuts
+at a pitch of 0.114 um. Each supply bar is crossed at three to six
+places. The grid above connects to the M9 straps, and may also land on
+the M8 straps.
 
 5. Clock
 ========
@@ -206,30 +208,33 @@ scan_shift  10 ns       22 ps, 8 ps                 held high
 ==========  ==========  ==========================  ==========================
 
 The insertion delay from ``clk`` to the register clock pins and the
-skew between registers, as the timer reports them on extracted
-parasitics of Run A, are given in the following table. The first three
-rows come from the sign-off command's clock check, and the last from
-the hand-off reports, whose range includes the 5% early and late
-derates.
+skew between registers of the release layout are given in the following
+table. The first four rows come from the clock check of the sign-off
+run on its own extraction (Sundance-SCD Runs, Run 06). The last two come
+from the hand-off reports of the release layout, commit 876ec10, whose
+range includes the 5% early and late derates.
 
-==========================================  ==================  ===========================
-Figure                                      Run A               Release run
-==========================================  ==================  ===========================
-Mean register clock arrival, SS             332.7 ps            (figure of the release run)
-Mean register clock arrival, FF             204.2 ps            (figure of the release run)
-Register skew, worst corner                 27.3 ps             (figure of the release run)
-Clock-pin slew, TT                          30.7 ps             (figure of the release run)
-Earliest to latest register arrival, SS     288.7 to 363.5 ps
-Earliest to latest register arrival, FF     173.6 to 226.0 ps
-==========================================  ==================  ===========================
+==========================================  ==================  ==========================
+Figure                                      Value               Source
+==========================================  ==================  ==========================
+Mean register clock arrival, SS             314.8 ps            sign-off, Run 06
+Mean register clock arrival, FF             198.0 ps            sign-off, Run 06
+Register skew, worst corner                 32.6 ps             sign-off, Run 06
+Clock-pin slew, TT                          32.3 ps             sign-off, Run 06
+Earliest to latest register arrival, SS     274.9 to 355.6 ps   hand-off reports
+Earliest to latest register arrival, FF     169.7 to 230.5 ps   hand-off reports
+==========================================  ==================  ==========================
 
-At TT the mean arrival is 250.1 ps. The timing models carry the same
-tree delays, so the level above balances its clock to them.
+At TT the mean arrival is 240.0 ps in the sign-off run. On their own
+extraction the hand-off reports give mean arrivals of 314.4, 239.3 and
+197.2 ps at SS, TT and FF. The timing models carry the tree delays of
+the hand-off, so the level above balances its clock to them.
 
-The 166 clock gates are ICG cells whose test enable ``SE`` is driven
+The 163 clock gates are ICG cells whose test enable ``SE`` is driven
 by ``scan_en`` through a buffer tree with no inversion, which was
-traced in the netlist of Run A. While ``scan_en`` is high every gate is
-open, so the whole block is clocked during shift.
+traced in the hand-off netlist of the release layout. While
+``scan_en`` is high every gate is open, so the whole block is clocked
+during shift.
 
 6. Reset
 ========
@@ -288,31 +293,41 @@ must be ignored by the neighbors. Each ``scan_out`` is gated by
 =======
 
 The block has 16 scan chains from ``scan_in[15:0]`` on the west edge
-to ``scan_out[15:0]`` on the east edge, shifted at 100 MHz. The 22,941
+to ``scan_out[15:0]`` on the east edge, shifted at 100 MHz. The 22,737
 flops are swapped for their scan twins after the floorplan and
 stitched by location after global placement. They are taken in
 horizontal bands of 10 um, west to east and back again, and the
-ordered list is cut into 16 equal parts, so in Run A 13 chains hold
-1,434 flops and 3 hold 1,433. The order and the lengths change with
-every placement. The scan flops have only an inverted output, so each
-flop inverts the shifted value. In the RTL ``scan_out`` is tied low.
+ordered list is cut into 16 equal parts. Once the clock tree is built,
+each chain is laid again so that it takes the flops of one clock leaf
+after another, with the same head, tail port and length. In the
+hand-off netlist of the release layout, 15 chains hold 1,421 flops and
+the chain to ``scan_out[15]`` holds 1,422. The order and the lengths
+change with every placement. The scan flops have only an inverted
+output, so each flop inverts the shifted value. In the RTL ``scan_out``
+is tied low.
 
 ``scan_en`` is held by case analysis in both modes (low in func, high
-in shift), so neither SDC times it. On Run A at SS, with no derate,
-it reaches its last load 1.03 ns after the port, and its shortest
-path is 60 ps. It must therefore be stable from about 1 ns before to
-0.3 ns after each clock edge at the port. The 10 ns shift period
-allows this, but ``scan_en`` cannot switch at the functional period.
+in shift), so neither SDC times it. It was timed separately on the
+hand-off netlist and parasitics of the release layout, with no derate
+and the ``BUFx4_ASAP7_75t_L`` driver of the constraints. At SS it
+reaches its last load 0.76 ns after the port, and its shortest path
+(to a clock gate) is 0.40 ns. At FF the two are 0.42 and 0.22 ns.
+With the clock arrivals at the registers and clock gates, it must
+therefore be stable from about 0.6 ns before to 0.1 ns after each clock edge at the
+port. The 10 ns shift period allows this, but ``scan_en`` cannot
+switch at the functional period.
 
 9. Port timing
 ==============
 
 Port budgets count from the mean clock arrival at the block's
 registers (section 5). Every input is driven by a
-``BUFx4_ASAP7_75t_L`` in the constraints. The worst slack of each port
-group in the functional mode on Run A, from the hand-off reports on
-extracted parasitics, is given in the following table. Setup is taken
-at SS and hold at FF.
+``BUFx4_ASAP7_75t_L`` in the constraints. The sign-off run reports
+only the worst path of each check, so the slack of each port group
+comes from the per-port reports of the hand-off, on the layout's own
+extraction. The worst slack of each group in the functional mode, from
+the hand-off reports of the release layout, commit 876ec10, is given in
+the following table. Setup is taken at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -325,33 +340,33 @@ at SS and hold at FF.
    * - ``pix_tdata[57:0]``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``
      - input, 0 to 300 ps
      - west
-     - +194.5 ps
-     - +23.0 ps
+     - +190.4 ps
+     - +27.3 ps
    * - ``pix_tready``
      - output, 0 to 300 ps, 5 fF
      - west
-     - +161.6 ps
-     - +70.7 ps
+     - +193.8 ps
+     - +51.3 ps
    * - ``res_tready``
      - input, 0 to 370 ps
      - east
-     - +25.3 ps
-     - +44.0 ps
+     - +37.7 ps
+     - +59.3 ps
    * - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``refresh_pulse``
      - output, 0 to 370 ps, 10 fF
      - east
-     - +39.5 ps
-     - +55.8 ps
+     - +33.3 ps
+     - +66.1 ps
    * - ``rst_n``
      - input, 0 to 370 ps
      - west
-     - +159.9 ps
-     - +20.1 ps
+     - +152.3 ps
+     - +25.0 ps
    * - ``scan_in[15:0]``
      - input, 0 to 370 ps
      - west
-     - +53.9 ps
-     - +20.9 ps
+     - +72.3 ps
+     - +16.5 ps
    * - ``scan_en``, ``scan_out[15:0]``
      - not timed in func
      - west, east
@@ -359,55 +374,81 @@ at SS and hold at FF.
      - none
 
 In scan shift every port has a budget of 0 to 3 ns. The least setup
-slack there is +6,564.5 ps (``scan_out``, SS) and the least hold slack
-+20.1 ps (``rst_n``, FF). ``res_tready`` also drives the output
-register's hold select and the result queue in the same cycle, which
-leaves it the smallest margin. The worst slack of the whole block is
-+13.9 ps setup at SS and +5.7 ps hold at FF in the hand-off reports of
-Run A, and +23.0 ps and +6.6 ps in the sign-off run of Run B, whose
-extraction differs. The release figures of each group are to be taken
-from the same reports (figure of the release run).
+slack there is +6,558.8 ps (``scan_out``, SS) and the least hold slack
++16.5 ps (``scan_in``, FF). The east ports keep the smallest setup
+margins. Their budgets are the largest, and ``res_tready`` also drives
+the output register's hold select and the result queue in the same
+cycle. The worst slack of the whole block in the hand-off reports is
++20.4 ps setup at SS and +10.0 ps hold at FF.
+
+The sign-off run times the same constraints on its own extraction
+(Sundance-SCD Runs, Run 06), and every slack check passed. Its worst
+slack of the whole block and of the output paths is given in the
+following table, with the corner and port where it occurs.
+
+================  =================================  ==================================
+Check             Functional                         Scan shift
+================  =================================  ==================================
+Setup, all paths  +25.7 ps at SS                     +6,584.5 ps at SS
+Hold, all paths   +9.6 ps at FF                      +9.6 ps at FF
+Output setup      +72.6 ps at SS, ``res_tdata[22]``  +6,584.5 ps at SS, ``scan_out[6]``
+Output hold       +70.9 ps at FF, ``pix_tready``     +70.9 ps at FF, ``pix_tready``
+================  =================================  ==================================
+
+At TT and FF the worst setup path of the block starts at
+``res_tready``, with +114.2 and +151.6 ps, and ends at the enable of
+the result queue's clock gate. No worst hold path of any corner starts
+at a port.
 
 10. Power
 =========
 
 Power is given for the sustained run of the testbench
-(``test=workload``) at TT with extracted parasitics, from Run B. The
-SRAM Liberty views are typical only and abstract, so the specification
-adds an estimate for each macro: 4 mW for each of the 17
-``fakeram7_256x256``, 2 mW for each of the 2 ``fakeram_256x128`` and
-1 mW for the ``fakeram7_128x64``, 73 mW in all. Every figure that
-includes the macros is therefore an estimate. The split is given in
-the following table.
+(``test=workload``) at TT with extracted parasitics, from the sign-off
+run (Sundance-SCD Runs, Run 06). The SRAM Liberty views are typical
+only and abstract, so the specification adds an estimate for each
+macro: 4 mW for each of the 17 ``fakeram7_256x256``, 2 mW for each of
+the 2 ``fakeram_256x128`` and 1 mW for the ``fakeram7_128x64``, 73 mW
+in all. The sign-off command adds these estimates to the macro power
+that the Liberty views give, through the ``macro_mw`` entries of its
+power settings. Every figure that includes the macros is therefore an
+estimate. The split is given in the following table.
 
-=============================================  ===========  ===============================
-Part                                           Run B        Release run
-=============================================  ===========  ===============================
-SRAM macros, Liberty with the run's activity   23.3 mW      (figure of the release run)
-SRAM macros, specification estimates           73.0 mW      73.0 mW
-Standard cells                                 21.7 mW      (figure of the release run)
-Total, estimate                                118.0 mW     (figure of the release run)
-=============================================  ===========  ===============================
+=============================================  ===========
+Part                                           Power
+=============================================  ===========
+SRAM macros, Liberty with the run's activity   23.3 mW
+SRAM macros, specification estimates           73.0 mW
+SRAM macros, sum                               96.3 mW
+Standard cells                                 20.9 mW
+Total, estimate                                117.2 mW
+=============================================  ===========
 
-The standard cells divide into 5.8 mW of clock, 11.6 mW sequential and
-4.4 mW combinational power. The Liberty part of the total, 45.1 mW,
-divides into 35.2 mW internal, 7.1 mW switching and 2.78 mW leakage. While the block is idle after
-reset with no stream, its standard cells take 1.63 mW (7.48% of the
-21.84 mW they take in the sustained run) and its macros 2.58 mW by
-their Liberty, without the per-macro estimates. These come from the
-project's own idle check on the layout of Run B.
+The standard cells divide into 5.2 mW of clock, 11.6 mW sequential and
+4.1 mW combinational power. The Liberty part of the total, 44.2 mW,
+divides into 34.5 mW internal, 6.9 mW switching and 2.76 mW leakage.
+The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+While the block is idle after reset with no stream, its standard cells
+take 1.42 mW (6.76% of the 20.99 mW they take in the sustained run) and
+its macros 2.58 mW by their Liberty, without the per-macro estimates.
+These come from the project's own idle check (``make
+check-idle-power``), which ``make signoff`` ran on the release layout
+after the sign-off command, at TT on the layout's own extraction. It
+passed against its limit of 15% of the sustained run.
 
 The static IR drop uses the same power, estimates included, at the
 0.7 V TT supply, with every M9 strap of each net taken as a feed
 point. It is given in the following table against the limit of 2.5%
 on each rail.
 
-=====  ===================  ===============================
-Rail   Run B                Release run
-=====  ===================  ===============================
-VDD    2.49% (17.4 mV)      (figure of the release run)
-VSS    1.29% (9.1 mV)       (figure of the release run)
-=====  ===================  ===============================
+=====  ===============  ==========================================
+Rail   Drop             Worst location
+=====  ===============  ==========================================
+VDD    0.53% (3.73 mV)  ``clkbuf_leaf_11_clk``, (289.66, 38.07) um
+VSS    0.82% (5.77 mV)  ``clkbuf_leaf_17_clk``, (111.62, 64.80) um
+=====  ===============  ==========================================
 
 The drop of the level above, from its bumps to these straps, comes on
 top of these figures.
@@ -415,23 +456,30 @@ top of these figures.
 11. Checks and open points
 ==========================
 
-The following was run on the views of Run A. The LEF was checked to
-carry 39 M9 straps of each net and 90 VDD and 80 VSS straps on M8 in
-its supply pins, with its M9 shapes and every other line equal to the
-layout tool's own abstract. The abstract step stops with an error when
-a supply net has no strap on M8 or M9, which was seen on a copy of the
-database with the VSS straps on M8 removed. The clock-to-output of
-every output falls from SS through TT to FF in the models. Two runs of
-``make handoff`` on the same database gave identical LEF, Liberty and
-SPEF files. The sign-off comparison of committed and built views passed
-on these files, and failed on a copy with one Liberty value raised by
-5% and one M8 strap removed from the LEF.
+The whole sign-off run of the release commit passed every check
+(Sundance-SCD Runs, Run 06). The following was run on the views of the
+release layout. The LEF carries 76 VDD and 77 VSS straps on M9 and 90 VDD and 87 VSS shapes on
+M8 in its supply pins, and its M9 shapes and every other line are equal
+to the layout tool's own abstract of the same database. The abstract
+step stops with an error when a supply net has no strap on M8 or M9,
+which was seen on a copy of an earlier layout's database with the VSS
+straps on M8 removed. The clock-to-output of every output falls from SS
+through TT to FF in the models of both modes. Two builds of the release
+commit, the hand-off build and that of the sign-off run, gave identical
+DEF, database, netlists, LEF, Liberty, SPEF and SDC files, and GDS files
+that differ only in the time stamps of their records. The sign-off
+comparison of committed and built views passed on these files in Run
+06. The same comparison failed on a copy of an earlier layout's views
+with one Liberty value raised by 5% and one M8 strap removed from the
+LEF. The scan chain lengths and the phase of ``scan_en`` at all 22,737
+scan flops and 163 clock gates were traced in the hand-off netlist.
 
 The following was not run. No timing of the level above was done with
 the models, and the models were not compared with flat timing above.
 LVS of ``sundance_scd_lvs.v`` against the GDS was not run at this
 level. The scan shift model has not been used by a scan flow above.
-The slack and arrival figures of Run A that come from the hand-off
-reports rest on the layout's own extraction and not on that of the
-sign-off command, so they can differ from the sign-off figures by a
+The ``scan_en`` timing of section 8 comes from a separate run that no
+make target repeats. The slack and arrival figures that come from the
+hand-off reports rest on the layout's own extraction and not on that of
+the sign-off command, so they can differ from the sign-off figures by a
 few picoseconds.
