@@ -652,9 +652,15 @@ of the release layout is given in Sundance-SCD Runs, Run 06.
 12.4 Clock gating and scan
 --------------------------
 
-One clock tree serves the block. Clock gates (ICG cells with ``SE``
-tied to ``scan_en``) are placed per stage group, and the two-lane
-netlist holds 163 of them. The groups are listed in the
+One clock tree serves the block, built for a skew of at most 30 ps
+and a clock slew of at most 45 ps, with the SRAMs' clock pins behind
+their stage gates and balanced with the registers there. On the
+release layout the mean clock arrival at the
+registers is 314.8 ps at SS and 198.0 ps at FF, the skew at the port
+registers 12.4 ps and the worst clock-pin slew 32.3 ps at TT
+(Sundance-SCD Runs, Run 06). Clock gates (ICG cells with ``SE`` tied to
+``scan_en``) are placed per stage group, and the two-lane netlist holds
+163 of them. The groups are listed in the
 following table.
 
 =======================  =====  ====================================================
@@ -677,8 +683,8 @@ Each gate's enable is ``advance`` with the group's own busy condition,
 or the internal reset, so an empty pipe stops its clocks. Registers that
 load only on an event, such as the queue entries, the configuration and
 the output register, are gated by that event instead. The project's
-own check counts 99.90% of the flops behind a gate on the routed layout
-of Sundance-SCD Runs, Run 04.
+own check counts 99.92% of the flops behind a gate on the release
+layout (Sundance-SCD Runs, Run 06).
 
 Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
 twins after the floorplan and stitched by location after global
