@@ -94,3 +94,42 @@ counts cells, taps and macros over the core.
      - 0
      - 419.04 x 261.90
      - 61.30
+   * - `05 trees <05_closure.rst>`_
+     - 16747b1, RTL of 04383e5
+     - slack and electrical
+     - 2
+     - 81,635
+     - 95,399
+     - +28.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - not run
+     - 415.58 x 259.74
+     - 61.83
+   * - `05 grid <05_closure.rst>`_
+     - 4fd7b27, RTL of 04383e5
+     - IR drop, DRC
+     - 2
+     - 81,635
+     - 101,999
+     - +16.1 (flow)
+     - 0
+     - +4.2 (flow)
+     - 0
+     - 0
+     - 419.04 x 261.90
+     - 61.37
+   * - `06 release <06_release.rst>`_
+     - 876ec10
+     - whole sign-off
+     - 2
+     - 80,965
+     - 93,236
+     - +25.7
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 415.58 x 259.74
+     - 61.56
