@@ -62,11 +62,14 @@ if {$intra_lanes ne ""} {
 }
 
 # Registers
-# Keep every register of the source under its own name and polarity, so
-# that the sign-off RTL check and the equivalence checker can pair them.
-set_register_policy keep
+# Every register of the source stays under its own name, so that the
+# sign-off RTL check and the equivalence checker can pair them. A
+# register may store the complement where that saves gates, which both
+# checks follow. Under the policy keep each register also stores its
+# own polarity, and the logic between registers is built as written.
+set_register_policy free
 set_keep_registers
-set_design_rules -same_polarity -keep_cells
+set_design_rules -keep_cells
 set_reset_inputs [expr {$top eq "sundance_scd" ? "rst_n" : "rst"}]
 
 # ---------------------------------------------------------------------

@@ -26,11 +26,12 @@ endef
 # ---------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------
-LAYOUT_TOOL := laypnr
+LAYOUT_TOOL  := laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # $(1) stage script, $(2) log; the stage reads its folders from the environment
 define run_layout
-	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) THREADS=$(THREADS) \
+	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
