@@ -141,12 +141,12 @@ early: $(LAYOUT_DIR)/6_place.odb
 # ---------------------------------------------------------------------
 # Clock tree and repair on it
 # ---------------------------------------------------------------------
-LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC)
+LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOKS)
 
 cts: $(LAYOUT_DIR)/8_cts_repair.odb
 
 $(STAMPS)/7_cts.sha: $(LAYOUT_DIR)/6_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/tree_builder.tcl flow/scan_reorder.tcl $(LOADER) $(LAYOUT_DIR)/6_place.odb)
+	$(call stamp,flow/cts.tcl flow/tree_builder.tcl flow/scan_reorder.tcl flow/macro_clock_delay.tcl $(LOADER) $(LAYOUT_DIR)/6_place.odb)
 
 $(LAYOUT_DIR)/7_cts.odb: $(STAMPS)/7_cts.sha
 	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)

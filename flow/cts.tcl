@@ -27,6 +27,18 @@ foreach net $gate_nets {
   $net setDoNotTouch 1
 }
 
+# Later clocks for the registers that launch into the SRAMs
+set ::clock_tree_built 1
+read_sdc constraints/sundance_scd_func.sdc
+set_propagated_clock [all_clocks]
+source flow/macro_clock_delay.tcl
+set launch_report [open $reports/cts_macro_launch.txt w]
+# A second pass takes the launches that the first one brought forward
+foreach pass {1 2} {
+  foreach line [delay_macro_launches] { puts $launch_report "$pass $line" }
+}
+close $launch_report
+
 # Scan chains by clock leaf
 source flow/scan_reorder.tcl
 

@@ -26,7 +26,7 @@ repair_timing -setup -setup_margin $setup_margin
 # ---------------------------------------------------------------------
 # Hold repair at SS and FF
 # ---------------------------------------------------------------------
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Shift mode
 # With scan_en high the port budgets and case values differ, so hold is
@@ -34,7 +34,7 @@ repair_timing -hold -hold_margin $hold_margin
 # are read back before anything else is judged.
 read_sdc constraints/sundance_scd_scan_shift.sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 read_sdc constraints/sundance_scd_func.sdc
 set_propagated_clock [all_clocks]
 

@@ -55,7 +55,7 @@ proc check_routed {label} {
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
     if {$mode eq "func" && $setup < 0} { lappend misses "setup $mode [format %.1f $setup] ps" }
-    if {$hold < 0} { lappend misses "hold $mode [format %.1f $hold] ps" }
+    if {$hold < $::eco_hold_floor} { lappend misses "hold $mode [format %.1f $hold] ps" }
     unset_case_analysis [get_ports scan_en]
     set over [limit_drivers]
     if {$over ne ""} { lappend misses "limits $mode [llength $over] drivers" }
@@ -153,18 +153,19 @@ while {($misses ne "" || ($eco_script ne "" && $rounds == 0)) && $rounds < $eco_
     if {$cell ne ""} { $inst swapMaster [$db findMaster $cell] }
   }
 
-  # Timing on global-route estimates for the nets that change
-  estimate_parasitics -global_routing
-  if {[lsearch -glob $misses "setup*"] >= 0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
+  # Hold on the layout's own extraction, which is still loaded, and
+  # setup on global-route estimates for the nets that change
   if {[lsearch -glob $misses "hold func*"] >= 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_floor {*}$hold_repair_options
   }
   if {[lsearch -glob $misses "hold scan_shift*"] >= 0} {
     read_mode scan_shift
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_floor {*}$hold_repair_options
     read_mode func
+  }
+  estimate_parasitics -global_routing
+  if {[lsearch -glob $misses "setup*"] >= 0} {
+    repair_timing -setup -setup_margin $setup_margin
   }
 
   global_connect

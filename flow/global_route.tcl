@@ -28,7 +28,7 @@ report_worst_slack -min                       >> $reports/groute_setup_before.tx
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect
 detailed_placement
 global_route -end_incremental

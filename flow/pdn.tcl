@@ -66,31 +66,49 @@ pdngen
 # joins them, and the mesh's own via array beside it leaves V8 cuts 17 nm
 # apart against the 57 nm rule. The mesh via is removed there, and the
 # strap keeps its connection through the stack's cuts. Mesh vias are told
-# by the M8 height in their generated name (via8_9_WIDTH_HEIGHT_...).
+# by the M8 height in their generated name (via8_9_WIDTH_HEIGHT_...), or
+# by having no V7 array at their place. A strap on the core's
+# top or bottom rail is cut by the core edge, so its vias stand off the
+# stack's centre there and are matched within one strap width.
 set mesh_height [expr {round($m8_width * $dbu)}]
 set removed 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set stacks {}
-  set meshes {}
+  set lower {}
+  set upper {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
       set name [[$box getBlockVia] getName]
-      if {![string match via8_9_* $name]} continue
-      lassign [$box getViaXY] x y
-      if {[lindex [split $name _] 3] == $mesh_height} {
-        lappend meshes $box
-      } else {
-        dict lappend stacks $y $x
+      if {[string match via7_8_* $name]} {
+        dict set lower [$box getViaXY] 1
+      } elseif {[string match via8_9_* $name]} {
+        lappend upper $box
       }
+    }
+  }
+  set stacks {}
+  set meshes {}
+  foreach box $upper {
+    lassign [$box getViaXY] x y
+    set height [lindex [split [[$box getBlockVia] getName] _] 3]
+    if {$height != $mesh_height && [dict exists $lower [list $x $y]]} {
+      dict lappend stacks [expr {$y / $mesh_height}] [list $x $y]
+    } else {
+      lappend meshes $box
     }
   }
   foreach box $meshes {
     lassign [$box getViaXY] x y
-    if {![dict exists $stacks $y]} continue
-    foreach stack_x [dict get $stacks $y] {
-      if {$stack_x >= [$box xMin] && $stack_x <= [$box xMax]} {
+    set near {}
+    set band [expr {$y / $mesh_height}]
+    foreach key [list [expr {$band - 1}] $band [expr {$band + 1}]] {
+      if {[dict exists $stacks $key]} { lappend near {*}[dict get $stacks $key] }
+    }
+    foreach stack $near {
+      lassign $stack stack_x stack_y
+      if {abs($stack_y - $y) <= $mesh_height
+          && $stack_x >= [$box xMin] && $stack_x <= [$box xMax]} {
         odb::dbSBox_destroy $box
         incr removed
         break

@@ -24,7 +24,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
-global_placement -timing_driven -density $place_density
+# The timing-driven passes time and buffer the nets early in the
+# spread, and their buffers, once kept, were a quarter of the repair
+# cells. They are timed but not kept, and repair below works on the
+# final places alone.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 source flow/scan_stitch.tcl
 
 # ---------------------------------------------------------------------

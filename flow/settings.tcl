@@ -165,6 +165,13 @@ foreach cell $sram_cells {
 set clock_max_skew    30
 set clock_max_slew    45
 
+# Registers that launch into the SRAMs get their clock up to this many
+# buffers later, as far as the hold slack at their own inputs allows
+set macro_delay_buffer BUFx4_ASAP7_75t_L
+set macro_delay_levels 4
+# Least mean gain at the SRAM pins for each buffer, in ps
+set macro_delay_gain   2
+
 # Scan chains are laid again by clock leaf, taken in strips this high
 set scan_leaf_strip   20.0
 
@@ -184,8 +191,22 @@ set sram_hold_extra   15
 # ---------------------------------------------------------------------
 # Rounds of repair and reroute on the routed layout, at most
 set eco_rounds        2
+# Hold slack at FF that the routed layout keeps on its own extraction.
+# Repair before routing keeps only the hold margin on estimated wires,
+# and extraction takes up to 8 ps of it.
+set eco_hold_floor    5
 
 # Plain fillers only: the decap cells carry M1 shapes that can break
 # spacing to wires once the design is routed.
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------------
+# Options of the present router
+# ---------------------------------------------------------------------
+# The tool make include may name a file of options that only its router
+# takes. Without it the stages run on OpenROAD's own options.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -38,6 +38,33 @@ proc end_loads {inst} {
   return $loads
 }
 
+# What the register and macro inputs past a hold cell are: a scan input,
+# an SRAM pin or another input. A hold cell may pad a net ahead of a
+# gate, so gates are followed as far as so many levels.
+proc hold_ends {inst levels} {
+  set kinds {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return {} }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set load   [$term getInst]
+    set master [[$load getMaster] getName]
+    set pin    [[$term getMTerm] getName]
+    if {[string match fakeram* $master]} {
+      lappend kinds sram
+    } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
+      lappend kinds [expr {$pin eq "SI" ? "scan" : "func"}]
+    } elseif {[is_repeater $load]} {
+      lappend kinds {*}[hold_ends $load $levels]
+    } elseif {$levels > 0 && [$load findITerm Y] ne "NULL"} {
+      lappend kinds {*}[hold_ends $load [expr {$levels - 1}]]
+    } else {
+      lappend kinds func
+    }
+  }
+  return $kinds
+}
+
 # ---------------------------------------------------------------------
 # Causes
 # ---------------------------------------------------------------------
@@ -49,14 +76,12 @@ proc cause {inst} {
   switch -regexp -- $name {
     {^_[0-9]+_$}                       { return synthesis }
     {^hold[0-9]+$} {
-      set kinds [lsort -unique [lmap load [end_loads $inst] {
-        lassign $load master pin
-        expr {[string match fakeram* $master] ? "sram" : ($pin eq "SI" ? "scan" : "func")}
-      }]]
+      set kinds [lsort -unique [hold_ends $inst 3]]
       if {"scan" in $kinds} { return "hold, scan link" }
       if {"sram" in $kinds} { return "hold, SRAM input" }
       return "hold, functional"
     }
+    {^macro_launch} { return "clock, SRAM launch delay" }
     {^(rebuffer|split|remap|clone|gate_clone)} { return "setup repair" }
     {^(load_slew|max_cap|max_length|wire|fanout)} { return "electrical repair" }
     {^clkbuf|^clkload|^clk}            { return "clock tree" }
