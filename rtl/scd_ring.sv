@@ -84,13 +84,14 @@ module scd_ring
       .gclk        (gclk_lane)
     );
 
-    logic [7:0] sample_q;
+    // The lane holds the complement, which the macro takes from the QN pins.
+    logic [7:0] sample_n_q;
 
     always_ff @(posedge gclk_lane) begin
-      sample_q <= sample_data_q;
+      sample_n_q <= ~sample_data_q;
     end
 
-    assign buffer_q[lane] = sample_q;
+    assign buffer_q[lane] = ~sample_n_q;
   end
 
   // ==========================================================================
@@ -172,14 +173,20 @@ module scd_ring
     end
   end
 
+  // Bank addresses are held as complements, which the macros take from the
+  // QN pins.
+  logic [BANKS-1:0][7:0]  address_n_q;
+
   always_ff @(posedge gclk_ring) begin
     for (int b = 0; b < BANKS; b++) begin
       if (read_enable[b])
-        address_q[b] <= read_upper[b] ? read_address_upper : read_address_lower;
+        address_n_q[b] <= ~(read_upper[b] ? read_address_upper : read_address_lower);
       else
-        address_q[b] <= pending_address_q[b];
+        address_n_q[b] <= ~pending_address_q[b];
     end
   end
+
+  assign address_q = ~address_n_q;
 
   // ==========================================================================
   // Banks and capture registers

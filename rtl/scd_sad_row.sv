@@ -58,14 +58,20 @@ module scd_sad_row (
     term_step_q  <= term_step;
   end
 
+  // The differences are kept as complements, which the adders take from the
+  // QN pins without an inverter.
+  logic [7:0][7:0]  difference_n_q;
+
   always_ff @(posedge gclk_row) begin
     for (int c = 0; c < 8; c++) begin
       if (current_q >= window[c])
-        difference_q[c] <= current_q - window[c];
+        difference_n_q[c] <= ~(current_q - window[c]);
       else
-        difference_q[c] <= window[c] - current_q;
+        difference_n_q[c] <= ~(window[c] - current_q);
     end
   end
+
+  assign difference_q = ~difference_n_q;
 
   // ==========================================================================
   // Accumulators
@@ -87,9 +93,14 @@ module scd_sad_row (
     end
   end
 
+  // Complement held, as for the differences
+  logic [7:0][11:0] accumulator_n_q;
+
   always_ff @(posedge gclk_row) begin
-    accumulator_q <= accumulator_next;
+    accumulator_n_q <= ~accumulator_next;
   end
+
+  assign accumulator_q = ~accumulator_n_q;
 
   assign carry_out = accumulator_q;
 
@@ -97,13 +108,20 @@ module scd_sad_row (
   // Shadow shift register
   // ==========================================================================
 
+  // Odd entries hold the complement, so that a shift goes from the QN pin of
+  // one flop to the D pin of the next without an inverter.
+  localparam logic [7:0][11:0] SHADOW_FLIP = {4{12'hFFF, 12'h000}};
+
   logic [7:0][11:0] shadow_q;
+  logic [7:0][11:0] shadow_value;
+
+  assign shadow_value = shadow_q ^ SHADOW_FLIP;
 
   always_ff @(posedge gclk_shadow) begin
     if (shadow_load)
-      shadow_q <= accumulator_next;
+      shadow_q <= accumulator_next ^ SHADOW_FLIP;
     else
-      shadow_q <= {12'd0, shadow_q[7:1]};
+      shadow_q <= {12'd0, shadow_value[7:1]} ^ SHADOW_FLIP;
   end
 
   assign sum = shadow_q[0];

@@ -299,6 +299,9 @@ module scd_strip
   // strip of a frame it keeps turning until it has moved 68 places in that
   // frame, which brings strip 0 back to the head. A reset can leave the ring
   // out of step, but the next frame has no reference and realigns it.
+  // Odd places hold the complement, so that every move goes from the QN pin
+  // of one flop to the D pin of the next without an inverter. The wrap from
+  // place 0 to place 67 relies on the even place count.
   logic [23:0] cost_ring_q [MAX_STRIPS];
   logic [6:0]  ring_moves_q;
   logic        ring_step;
@@ -319,8 +322,8 @@ module scd_strip
 
   always_ff @(posedge gclk_ring) begin
     for (int k = 0; k < MAX_STRIPS - 1; k++)
-      cost_ring_q[k] <= cost_ring_q[k + 1];
-    cost_ring_q[MAX_STRIPS - 1] <= ring_step ? intra_sum_q : cost_ring_q[0];
+      cost_ring_q[k] <= ~cost_ring_q[k + 1];
+    cost_ring_q[MAX_STRIPS - 1] <= ring_step ? ~intra_sum_q : ~cost_ring_q[0];
   end
 
   always_ff @(posedge gclk_strip) begin
