@@ -5,15 +5,16 @@
 HANDOFF_DIR  := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func scan_shift
-VIEW_SCRIPTS := flow/extract.tcl flow/views.tcl flow/abstract.tcl
+VIEW_SCRIPTS := flow/extract.tcl flow/views.tcl flow/abstract.tcl flow/scan_en_window.tcl
 
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sundance_scd_$(corner).spef)
 HANDOFF_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
                   $(HANDOFF_DIR)/sundance_scd_$(mode)_$(corner).lib))
 HANDOFF_LEF  := $(HANDOFF_DIR)/sundance_scd.lef
+HANDOFF_SCAN := $(foreach corner,SS FF,$(HANDOFF_DIR)/scan_en_window_$(corner).txt)
 HANDOFF_COPY := $(addprefix $(HANDOFF_DIR)/sundance_scd.,gds odb def v)
 HANDOFF_ALL  := $(HANDOFF_COPY) $(HANDOFF_LEF) $(HANDOFF_DIR)/sundance_scd_lvs.v \
-                $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS:.lib=.sdc)
+                $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS:.lib=.sdc) $(HANDOFF_SCAN)
 
 .PHONY: handoff handoff-commit
 
@@ -68,6 +69,15 @@ $(HANDOFF_DIR)/sundance_scd_$(1)_$(2).lib $(HANDOFF_DIR)/sundance_scd_$(1)_$(2).
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(eval $(call view_rule,$(mode),$(corner)))))
+
+# ---------------------------------------------------------------------
+# Timing window of scan_en, one session a corner
+# ---------------------------------------------------------------------
+$(HANDOFF_SCAN): $(HANDOFF_DIR)/scan_en_window_%.txt: \
+    $(STAMPS)/handoff.sha $(HANDOFF_DIR)/sundance_scd_%.spef
+	@mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* \
+	  $(call run_layout,flow/scan_en_window.tcl,$(HANDOFF_DIR)/logs/scan_en_window_$*.log)
 
 # ---------------------------------------------------------------------
 # Checksums of the whole set
