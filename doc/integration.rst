@@ -17,12 +17,14 @@ records are given in the specification and the interface description
 (Sundance-SCD Specification; Sundance-SCD Interface).
 
 The figures in this document come from the release layout, built at
-commit 876ec10, which holds 93,236 cells besides taps, fillers and
+commit 99b0b44, which holds 87,789 cells besides taps, fillers and
 macros. The views and the figures marked as hand-off come from ``make
 handoff`` on that layout (the hand-off reports of the release layout,
-commit 876ec10). The sign-off figures come from the whole sign-off run
-of the same commit (Sundance-SCD Runs, Run 06), whose routed DEF, LEF,
-Liberty models and parasitics are identical to those of the hand-off.
+commit 99b0b44). The sign-off figures come from the whole sign-off run
+of the same commit (Sundance-SCD Runs, Run 07). That run built the
+layout and the hand-off from a clean checkout in one build folder, so
+the routed DEF, LEF and Liberty models that it checks are those of the
+hand-off.
 
 2. Views
 ========
@@ -34,25 +36,27 @@ Liberty models and parasitics are identical to those of the hand-off.
 ``$(BUILD)/handoff/``. It depends on the routed database through a
 content stamp, so it is rebuilt whenever the layout, the view scripts,
 the layout settings or the constraints change. On the release layout
-it took 41 s with eight threads once the layout existed. The views are
-listed in the following table.
+it took about 42 s with eight threads once the layout existed. The
+views are listed in the following table.
 
 ==========================================  ============  ==================================================
 File                                        Size          Content and origin
 ==========================================  ============  ==================================================
-``sundance_scd.gds``                        252 MB        layout merged with the SRAM and cell layouts, a
+``sundance_scd.gds``                        250 MB        layout merged with the SRAM and cell layouts, a
                                                           copy of the flow's final GDS
 ``sundance_scd.lef``                        42 kB         abstract with the outline, 171 signal pins, the
                                                           supply pins on M8 and M9 and the obstructions
-``sundance_scd_func_{SS,TT,FF}.lib``        393-437 kB    timing model of the functional mode, one a corner
-``sundance_scd_scan_shift_{SS,TT,FF}.lib``  420-467 kB    timing model of the scan shift mode, one a corner
+``sundance_scd_func_{SS,TT,FF}.lib``        394-439 kB    timing model of the functional mode, one a corner
+``sundance_scd_scan_shift_{SS,TT,FF}.lib``  422-468 kB    timing model of the scan shift mode, one a corner
 ``sundance_scd.v``                          13 MB         routed netlist without fillers and taps
-``sundance_scd_lvs.v``                      98 MB         routed netlist with VDD and VSS connections and
+``sundance_scd_lvs.v``                      97 MB         routed netlist with VDD and VSS connections and
                                                           every tap and filler, for LVS above
-``sundance_scd_{SS,TT,FF}.spef``            167 MB each   extracted parasitics, one a corner
-``sundance_scd_{func,scan_shift}_*.sdc``    74-80 kB      constraints of each mode and corner as timed
-``sundance_scd.odb``                        523 MB        routed database
-``sundance_scd.def``                        261 MB        routed database as DEF
+``sundance_scd_{SS,TT,FF}.spef``            162 MB each   extracted parasitics, one a corner
+``sundance_scd_{func,scan_shift}_*.sdc``    74-79 kB      constraints of each mode and corner as timed
+``scan_en_window_{SS,FF}.txt``              2 kB each     timing window of ``scan_en`` at SS and FF
+                                                          (section 8)
+``sundance_scd.odb``                        515 MB        routed database
+``sundance_scd.def``                        258 MB        routed database as DEF
 ``sundance_scd.sha256``                     2 kB          checksums of all of the above
 ==========================================  ============  ==================================================
 
@@ -60,10 +64,11 @@ The LEF and the six Liberty models are also committed under ``views/``
 so that the level above can use them without a build. ``make
 handoff-commit`` copies them there after a release build, and the
 sign-off run compares the committed files with the ones just built.
-The LEF, Liberty and SDC files start with a banner that names the
-script that wrote them. Reports of each mode and corner (clock latency
-and skew, worst slack, and the setup and hold slack of every port) are
-written to ``$(BUILD)/handoff/reports/``.
+The LEF, Liberty, SDC and ``scan_en`` window files start with a banner
+that names the script that wrote them. Reports of each mode and corner
+(clock latency and skew, worst slack, and the setup and hold slack of
+every port) are written to ``$(BUILD)/handoff/reports/``, together with
+the constraints and the per-load table of each ``scan_en`` window.
 
 2.2 Timing models and parasitics
 --------------------------------
@@ -81,20 +86,20 @@ The models are written from each mode's SDC without the
 arc. They carry the block's own derates (5% on cells and nets, 10% on
 the SRAMs), so the level above must not derate the block instance
 again. The clock tree delay is inside the models as
-``max_clock_tree_path`` and ``min_clock_tree_path``. In the functional
-model ``scan_en`` is held low, so ``scan_en`` and ``scan_out`` have no
-arcs, and ``pix_tdata[63:58]`` have none in either model because the
-block never reads them. The clock-to-output of every output falls from
-SS through TT to FF. The late rising clock-to-output of three outputs
-at the smallest load and clock slew of their tables is given in the
-following table.
+``max_clock_tree_path`` and ``min_clock_tree_path``. ``scan_en`` is
+held by case analysis in both models, so it has no arcs, and in the
+functional model ``scan_out`` has none either. ``pix_tdata[63:58]``
+have none in either model because the block never reads them. The
+clock-to-output of every output falls from SS through TT to FF. The
+late rising clock-to-output of three outputs at the smallest load and
+clock slew of their tables is given in the following table.
 
 ==========  ================  ==================  ================
 Corner      ``res_tvalid``    ``res_tdata[0]``    ``pix_tready``
 ==========  ================  ==================  ================
-SS          510.6 ps          488.6 ps            466.2 ps
-TT          386.2 ps          367.6 ps            342.6 ps
-FF          315.2 ps          299.0 ps            271.9 ps
+SS          539.5 ps          496.4 ps            483.5 ps
+TT          412.2 ps          370.5 ps            363.5 ps
+FF          338.8 ps          297.1 ps            294.2 ps
 ==========  ================  ==================  ================
 
 These figures hold the clock tree delay of section 5.
@@ -112,8 +117,8 @@ instance's prefix.
 3. Outline and pins
 ===================
 
-The die is 419.904 x 264.060 um (110,879 um2), with the core 2.16 um
-inside it on every side (415.584 x 259.740 um). The LEF obstructs M1
+The die is 419.040 x 263.520 um (110,425 um2), with the core 2.16 um
+inside it on every side (414.720 x 259.200 um). The LEF obstructs M1
 to M9 and the threshold-voltage layers over the whole outline, so no
 wire of the level above may cross the block. Signals reach the pins from the west
 and east edges only. The pins are given in the following table.
@@ -130,17 +135,17 @@ and east edges only. The pins are given in the following table.
      - west
      - M4
      - 68
-     - 112.13 to 173.88
+     - 112.13 to 173.30
    * - ``clk``, ``rst_n``, ``scan_en``
      - west
      - M4
      - 3
-     - 113.09 to 126.94
+     - 116.16 to 126.07
    * - ``scan_in[15:0]``
      - west
      - M4
      - 16
-     - 118.18 to 173.30
+     - 170.69 to 172.73
    * - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``res_tready``, ``refresh_pulse``
      - east
      - M4
@@ -184,14 +189,14 @@ M8      horizontal  0.224 um  10.8 um, VSS 5.13 um      full width across the ce
 
 The first VDD strap on M9 spans x = 6.66 to 8.26 um and the first VSS
 strap x = 4.06 to 5.66 um. The first M8 strap of VDD is centered at
-y = 7.83 um. The M8
-rows are cut at the macros, so the LEF holds 90 VDD and 87 VSS shapes
-on M8. Each M8 strap is centered on a cell rail of its own net. The
+y = 7.83 um. The M8 rows are cut at the macros, so the LEF holds 90 VDD
+and 87 VSS shapes on M8. Each M8 strap is centered on a cell rail of its own net. The
 rails join M9 through via stacks, and each SRAM's M4 supply bars join
 the M9 straps that cross them through stacks with four columns of cuts
-at a pitch of 0.114 um. Each supply bar is crossed at three to six
-places. The grid above connects to the M9 straps, and may also land on
-the M8 straps.
+at a pitch of 0.114 um. Of the 4,217 supply bars, 4,208 are joined at
+two to six places. The other 9 lie at the facing edges of the 128x64
+macro and the line-store bank below it, and have no stack. The grid
+above connects to the M9 straps, and may also land on the M8 straps.
 
 5. Clock
 ========
@@ -210,25 +215,29 @@ scan_shift  10 ns       22 ps, 8 ps                 held high
 The insertion delay from ``clk`` to the register clock pins and the
 skew between registers of the release layout are given in the following
 table. The first four rows come from the clock check of the sign-off
-run on its own extraction (Sundance-SCD Runs, Run 06). The last two come
-from the hand-off reports of the release layout, commit 876ec10, whose
+run on its own extraction (Sundance-SCD Runs, Run 07). The last two come
+from the hand-off reports of the release layout, commit 99b0b44, whose
 range includes the 5% early and late derates.
 
 ==========================================  ==================  ==========================
 Figure                                      Value               Source
 ==========================================  ==================  ==========================
-Mean register clock arrival, SS             314.8 ps            sign-off, Run 06
-Mean register clock arrival, FF             198.0 ps            sign-off, Run 06
-Register skew, worst corner                 32.6 ps             sign-off, Run 06
-Clock-pin slew, TT                          32.3 ps             sign-off, Run 06
-Earliest to latest register arrival, SS     274.9 to 355.6 ps   hand-off reports
-Earliest to latest register arrival, FF     169.7 to 230.5 ps   hand-off reports
+Mean register clock arrival, SS             337.1 ps            sign-off, Run 07
+Mean register clock arrival, FF             216.0 ps            sign-off, Run 07
+Register skew, worst corner                 95.3 ps             sign-off, Run 07
+Clock-pin slew, TT                          30.7 ps             sign-off, Run 07
+Earliest to latest register arrival, SS     292.4 to 436.6 ps   hand-off reports
+Earliest to latest register arrival, FF     176.1 to 269.3 ps   hand-off reports
 ==========================================  ==================  ==========================
 
-At TT the mean arrival is 240.0 ps in the sign-off run. On their own
-extraction the hand-off reports give mean arrivals of 314.4, 239.3 and
-197.2 ps at SS, TT and FF. The timing models carry the tree delays of
-the hand-off, so the level above balances its clock to them.
+At TT the mean arrival is 259.9 ps in the sign-off run. On their own
+extraction the hand-off reports give mean arrivals of 335.0, 257.7 and
+213.8 ps at SS, TT and FF. The latest arrival at every corner is at a
+register that launches into an SRAM and takes a later clock through
+delay buffers, which were added to gain hold at the macro pins. The
+hand-off netlist has 163 registers behind 48 such buffers. The timing
+models carry the tree delays of the hand-off, so the level above
+balances its clock to them.
 
 The 163 clock gates are ICG cells whose test enable ``SE`` is driven
 by ``scan_en`` through a buffer tree with no inversion, which was
@@ -307,15 +316,42 @@ output, so each flop inverts the shifted value. In the RTL ``scan_out``
 is tied low.
 
 ``scan_en`` is held by case analysis in both modes (low in func, high
-in shift), so neither SDC times it. It was timed separately on the
-hand-off netlist and parasitics of the release layout, with no derate
-and the ``BUFx4_ASAP7_75t_L`` driver of the constraints. At SS it
-reaches its last load 0.76 ns after the port, and its shortest path
-(to a clock gate) is 0.40 ns. At FF the two are 0.42 and 0.22 ns.
-With the clock arrivals at the registers and clock gates, it must
-therefore be stable from about 0.6 ns before to 0.1 ns after each clock edge at the
-port. The 10 ns shift period allows this, but ``scan_en`` cannot
-switch at the functional period.
+in shift), so neither SDC times it. Its timing window is reported by
+``make handoff`` instead, in ``scan_en_window_SS.txt`` and
+``scan_en_window_FF.txt`` beside the views (``flow/scan_en_window.tcl``),
+from the routed database and the hand-off parasitics of that corner.
+Each report times ``scan_en`` alone against the clock of the functional
+SDC, propagated through the routed tree. The clock port has no driver,
+so the clock edge is at 0 at the port, and ``scan_en`` is driven by the
+``BUFx4_ASAP7_75t_L`` of the constraints with no input delay. Case
+analysis, derates, clock uncertainty and port budgets are left out.
+Every ``SE`` pin of the 22,737 scan flops and 163 clock gates is timed
+for both edges of ``scan_en``, with setup against the early clock
+arrival at the load and hold against the late one. The report stops
+with an error when a net of the ``scan_en`` tree has no parasitics. The
+16 ``scan_out`` ports, which ``scan_en`` reaches through the output
+gates, are listed but left out of the window, and no report is written
+at TT. The figures of both reports are given in the following table, in
+ns from the clock edge at the port.
+
+======  ==============  ================  ==============================
+Corner  Latest arrival  Earliest arrival  ``scan_en`` stable
+======  ==============  ================  ==============================
+SS      0.768 ns        0.411 ns          from 0.523 to 0.154 ns before
+FF      0.427 ns        0.226 ns          from 0.272 to 0.055 ns before
+======  ==============  ================  ==============================
+
+The latest arrival is at a scan flop and the earliest at a clock gate.
+Both ends of the window lie before the clock edge at the port, because
+the loads take their clock 0.09 to 0.39 ns after it at SS. A change of
+``scan_en`` must fall outside the window. At SS it is taken at an edge
+when it comes 0.523 ns or more before that edge, and only at the next
+edge when it comes less than 0.154 ns before it or later. The level
+above adds its own delays to ``clk`` and ``scan_en`` and the margins
+that the report leaves out. The 10 ns shift period leaves ample room
+for this. At the 740 ps functional period the window at SS leaves
+0.371 ns for the change before those margins, and no mode of the
+constraints times such a switch.
 
 9. Port timing
 ==============
@@ -326,7 +362,7 @@ registers (section 5). Every input is driven by a
 only the worst path of each check, so the slack of each port group
 comes from the per-port reports of the hand-off, on the layout's own
 extraction. The worst slack of each group in the functional mode, from
-the hand-off reports of the release layout, commit 876ec10, is given in
+the hand-off reports of the release layout, commit 99b0b44, is given in
 the following table. Setup is taken at SS and hold at FF.
 
 .. list-table::
@@ -340,33 +376,33 @@ the following table. Setup is taken at SS and hold at FF.
    * - ``pix_tdata[57:0]``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``
      - input, 0 to 300 ps
      - west
-     - +190.4 ps
-     - +27.3 ps
+     - +124.5 ps
+     - +21.4 ps
    * - ``pix_tready``
      - output, 0 to 300 ps, 5 fF
      - west
-     - +193.8 ps
-     - +51.3 ps
+     - +194.8 ps
+     - +63.4 ps
    * - ``res_tready``
      - input, 0 to 370 ps
      - east
-     - +37.7 ps
-     - +59.3 ps
+     - +6.9 ps
+     - +38.8 ps
    * - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``refresh_pulse``
      - output, 0 to 370 ps, 10 fF
      - east
-     - +33.3 ps
-     - +66.1 ps
+     - +50.8 ps
+     - +27.6 ps
    * - ``rst_n``
      - input, 0 to 370 ps
      - west
-     - +152.3 ps
-     - +25.0 ps
+     - +138.3 ps
+     - +22.7 ps
    * - ``scan_in[15:0]``
      - input, 0 to 370 ps
      - west
-     - +72.3 ps
-     - +16.5 ps
+     - +79.6 ps
+     - +21.3 ps
    * - ``scan_en``, ``scan_out[15:0]``
      - not timed in func
      - west, east
@@ -374,38 +410,40 @@ the following table. Setup is taken at SS and hold at FF.
      - none
 
 In scan shift every port has a budget of 0 to 3 ns. The least setup
-slack there is +6,558.8 ps (``scan_out``, SS) and the least hold slack
-+16.5 ps (``scan_in``, FF). The east ports keep the smallest setup
+slack there is +6,579.5 ps (``scan_out``, SS) and the least hold slack
++21.3 ps (``scan_in``, FF). The east ports keep the smallest setup
 margins. Their budgets are the largest, and ``res_tready`` also drives
 the output register's hold select and the result queue in the same
 cycle. The worst slack of the whole block in the hand-off reports is
-+20.4 ps setup at SS and +10.0 ps hold at FF.
++6.9 ps setup at SS and +5.4 ps hold at FF. At all three corners the
+worst setup slack of the block equals that of ``res_tready`` (+6.9,
++89.1 and +132.5 ps at SS, TT and FF).
 
 The sign-off run times the same constraints on its own extraction
-(Sundance-SCD Runs, Run 06), and every slack check passed. Its worst
+(Sundance-SCD Runs, Run 07), and every slack check passed. Its worst
 slack of the whole block and of the output paths is given in the
 following table, with the corner and port where it occurs.
 
 ================  =================================  ==================================
 Check             Functional                         Scan shift
 ================  =================================  ==================================
-Setup, all paths  +25.7 ps at SS                     +6,584.5 ps at SS
-Hold, all paths   +9.6 ps at FF                      +9.6 ps at FF
-Output setup      +72.6 ps at SS, ``res_tdata[22]``  +6,584.5 ps at SS, ``scan_out[6]``
-Output hold       +70.9 ps at FF, ``pix_tready``     +70.9 ps at FF, ``pix_tready``
+Setup, all paths  +8.9 ps at SS                      +6,618.1 ps at SS
+Hold, all paths   +5.0 ps at FF                      +5.0 ps at FF
+Output setup      +85.3 ps at SS, ``refresh_pulse``  +6,618.1 ps at SS, ``scan_out[6]``
+Output hold       +49.9 ps at FF, ``res_tdata[38]``  +44.4 ps at FF, ``res_tdata[38]``
 ================  =================================  ==================================
 
-At TT and FF the worst setup path of the block starts at
-``res_tready``, with +114.2 and +151.6 ps, and ends at the enable of
-the result queue's clock gate. No worst hold path of any corner starts
-at a port.
+At every corner the worst setup path of the block starts at
+``res_tready``, with +8.9, +89.1 and +133.1 ps at SS, TT and FF, and
+ends at the enable of the result queue's clock gate. No worst hold path
+of any corner starts at a port.
 
 10. Power
 =========
 
 Power is given for the sustained run of the testbench
 (``test=workload``) at TT with extracted parasitics, from the sign-off
-run (Sundance-SCD Runs, Run 06). The SRAM Liberty views are typical
+run (Sundance-SCD Runs, Run 07). The SRAM Liberty views are typical
 only and abstract, so the specification adds an estimate for each
 macro: 4 mW for each of the 17 ``fakeram7_256x256``, 2 mW for each of
 the 2 ``fakeram_256x128`` and 1 mW for the ``fakeram7_128x64``, 73 mW
@@ -420,23 +458,26 @@ Part                                           Power
 SRAM macros, Liberty with the run's activity   23.3 mW
 SRAM macros, specification estimates           73.0 mW
 SRAM macros, sum                               96.3 mW
-Standard cells                                 20.9 mW
-Total, estimate                                117.2 mW
+Standard cells                                 21.4 mW
+Total, estimate                                117.7 mW
 =============================================  ===========
 
-The standard cells divide into 5.2 mW of clock, 11.6 mW sequential and
-4.1 mW combinational power. The Liberty part of the total, 44.2 mW,
-divides into 34.5 mW internal, 6.9 mW switching and 2.76 mW leakage.
+The standard cells divide into 5.9 mW of clock, 11.6 mW sequential and
+3.9 mW combinational power. The Liberty part of the total, 44.7 mW,
+divides into 35.0 mW internal, 6.9 mW switching and 2.76 mW leakage.
 The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 While the block is idle after reset with no stream, its standard cells
-take 1.42 mW (6.76% of the 20.99 mW they take in the sustained run) and
+take 1.54 mW (7.15% of the 21.49 mW they take in the sustained run) and
 its macros 2.58 mW by their Liberty, without the per-macro estimates.
 These come from the project's own idle check (``make
 check-idle-power``), which ``make signoff`` ran on the release layout
 after the sign-off command, at TT on the layout's own extraction. It
-passed against its limit of 15% of the sustained run.
+passed against its limit of 15% of the sustained run. Its own analysis
+of the sustained run divides the standard cells into 5.94 mW of clock,
+11.61 mW sequential and 3.94 mW combinational power, and gives the
+macros 23.23 mW by their Liberty.
 
 The static IR drop uses the same power, estimates included, at the
 0.7 V TT supply, with every M9 strap of each net taken as a feed
@@ -446,8 +487,8 @@ on each rail.
 =====  ===============  ==========================================
 Rail   Drop             Worst location
 =====  ===============  ==========================================
-VDD    0.53% (3.73 mV)  ``clkbuf_leaf_11_clk``, (289.66, 38.07) um
-VSS    0.82% (5.77 mV)  ``clkbuf_leaf_17_clk``, (111.62, 64.80) um
+VDD    0.91% (6.39 mV)  ``clkbuf_leaf_7_clk``, (94.61, 77.49) um
+VSS    0.59% (4.13 mV)  ``_096321_``, (21.55, 82.08) um
 =====  ===============  ==========================================
 
 The drop of the level above, from its bumps to these straps, comes on
@@ -456,30 +497,32 @@ top of these figures.
 11. Checks and open points
 ==========================
 
-The whole sign-off run of the release commit passed every check
-(Sundance-SCD Runs, Run 06). The following was run on the views of the
-release layout. The LEF carries 76 VDD and 77 VSS straps on M9 and 90 VDD and 87 VSS shapes on
-M8 in its supply pins, and its M9 shapes and every other line are equal
-to the layout tool's own abstract of the same database. The abstract
-step stops with an error when a supply net has no strap on M8 or M9,
-which was seen on a copy of an earlier layout's database with the VSS
-straps on M8 removed. The clock-to-output of every output falls from SS
-through TT to FF in the models of both modes. Two builds of the release
-commit, the hand-off build and that of the sign-off run, gave identical
-DEF, database, netlists, LEF, Liberty, SPEF and SDC files, and GDS files
-that differ only in the time stamps of their records. The sign-off
-comparison of committed and built views passed on these files in Run
-06. The same comparison failed on a copy of an earlier layout's views
-with one Liberty value raised by 5% and one M8 strap removed from the
-LEF. The scan chain lengths and the phase of ``scan_en`` at all 22,737
-scan flops and 163 clock gates were traced in the hand-off netlist.
+The whole sign-off run of the release commit passed every check that
+applies to the block (Sundance-SCD Runs, Run 07). The following was run
+on the views of the release layout. The LEF carries 76 VDD and 77 VSS
+straps on M9 and 90 VDD and 87 VSS shapes on M8 in its supply pins, as
+the abstract step also reports. The abstract step stops with an error when a supply net
+has no strap on M8 or M9, which was seen on a copy of an earlier
+layout's database with the VSS straps on M8 removed. At the smallest
+load and clock slew of every table, the clock-to-output of every output
+falls from SS through TT to FF in the models of both modes. The
+committed LEF and Liberty files are equal byte for byte to those of the
+hand-off, and the sign-off comparison of committed and built views
+passed on these files in Run 07. The same comparison failed on a copy
+of an earlier layout's views with one Liberty value raised by 5% and
+one M8 strap removed from the LEF. The scan chain lengths and the phase
+of ``scan_en`` at all 22,737 scan flops and 163 clock gates were traced
+in the hand-off netlist, and the supply stacks on the SRAM bars were
+counted in the hand-off DEF.
 
 The following was not run. No timing of the level above was done with
 the models, and the models were not compared with flat timing above.
 LVS of ``sundance_scd_lvs.v`` against the GDS was not run at this
 level. The scan shift model has not been used by a scan flow above.
-The ``scan_en`` timing of section 8 comes from a separate run that no
-make target repeats. The slack and arrival figures that come from the
-hand-off reports rest on the layout's own extraction and not on that of
-the sign-off command, so they can differ from the sign-off figures by a
-few picoseconds.
+The LEF was not compared again with the layout tool's own abstract of
+this database, and no second build of the release commit was compared
+with this one. The ``scan_en`` window has no TT report, and it carries
+no derates or clock uncertainty. The slack and arrival figures that
+come from the hand-off reports rest on the layout's own extraction and
+not on that of the sign-off command, so they can differ from the
+sign-off figures by a few picoseconds.

@@ -574,28 +574,28 @@ The outline is a 1.6:1 rectangle at 62% utilization, counting standard
 cells, taps and macros over the core area. The core is sized from the
 synthesized netlist for the routed cell area, with every flop counted
 as its scan twin. The figures below are those of the floorplan of the
-release layout (Sundance-SCD Runs, Run 06), and the derivation is given
-in the following table.
+release 1.1 layout (Sundance-SCD Runs, Run 07), and the derivation is
+given in the following table.
 
 ==================================================  ==============
 Item                                                Value
 ==================================================  ==============
 Macro area (17 + 2 + 1 macros)                      50,651 um2
-Synthesized cell area, flops as scan twins          14,312 um2
+Synthesized cell area, flops as scan twins          14,047 um2
 Growth allowance through repair, tree and hold      8%
-Routed area estimate                                66,108 um2
+Routed area estimate                                65,822 um2
 Tap allowance, estimated from the row count         about 700 um2
-Core area at 62%                                    107,944 um2
-Core, 962 rows of 0.27 um, width snapped to sites   415.584 x 259.740 um
-Die, with a 2.16 um margin on each side             419.904 x 264.060 um
+Core area at 62%                                    107,495 um2
+Core, 960 rows of 0.27 um, width snapped to sites   414.720 x 259.200 um
+Die, with a 2.16 um margin on each side             419.040 x 263.520 um
 ==================================================  ==============
 
 The first routed runs grew by 16 to 24% from the scan netlist, most of
 it hold buffers on scan links between clock leaves. Since the chains
 are laid by clock leaf after the tree (section 12.4), routing adds 7 to
 8%, and the allowance is 8%, of which 3% comes after placement. The die
-is 110,879 um2, inside the 112,710 um2 of the outline frozen with the
-RTL (423.36 x 266.22 um).
+is 110,426 um2, inside the 112,710 um2 of the outline frozen with the
+RTL (423.36 x 266.22 um), and the pin edges are those of release 1.0.
 
 12.2 Macros
 -----------
@@ -644,21 +644,28 @@ The macro stacks set the static drop. A stack under a full 1.6 um strap
 would give M5 and M7 pads wider than those layers allow across their
 direction (640 nm on M7), so each stack has four columns of cuts at
 0.114 um, which gives pads of 366 nm on M5 and 374 nm on M7. At a strap
-pitch of 5.4 um each supply bar of a macro is crossed at three to six
-places. With the grid of 10.8 um and two columns of cuts, the VDD drop
-was 2.49% against the 2.5% limit (Sundance-SCD Runs, Run 04). The drop
-of the release layout is given in Sundance-SCD Runs, Run 06.
+pitch of 5.4 um, 4,208 of the macros' 4,217 supply bars are reached
+by a stack at two to six places. The other 9 have no stack of their
+own, where the 128x64 macro faces the line-store macro below it, in
+release 1.0 as in 1.1, and the sign-off grid check passes with them.
+With the grid of 10.8 um and two columns of cuts, the VDD drop was
+2.49% against the 2.5% limit (Sundance-SCD Runs, Run 04). The drop of
+the release layout is given in Sundance-SCD Runs, Run 07.
 
 12.4 Clock gating and scan
 --------------------------
 
 One clock tree serves the block, built for a skew of at most 30 ps
 and a clock slew of at most 45 ps, with the SRAMs' clock pins behind
-their stage gates and balanced with the registers there. On the
-release layout the mean clock arrival at the
-registers is 314.8 ps at SS and 198.0 ps at FF, the skew at the port
-registers 12.4 ps and the worst clock-pin slew 32.3 ps at TT
-(Sundance-SCD Runs, Run 06). Clock gates (ICG cells with ``SE`` tied to
+their stage gates and balanced with the registers there. The SRAM
+inputs need 50 ps of hold. Registers that launch into an SRAM input
+that misses the hold margin at FF get their clock later, behind one to
+four buffers of their own, as far as the hold slack at their own
+inputs and the clock slew allow, so that the SRAM margin is bought
+with clock arrival before delay cells are added. On the release 1.1
+layout the mean clock arrival at the registers is 337.1 ps at SS and
+216.0 ps at FF, the skew at the port registers 10.1 ps and the worst
+clock-pin slew 30.7 ps at TT (Sundance-SCD Runs, Run 07). Clock gates (ICG cells with ``SE`` tied to
 ``scan_en``) are placed per stage group, and the two-lane netlist holds
 163 of them. The groups are listed in the
 following table.
@@ -684,7 +691,7 @@ or the internal reset, so an empty pipe stops its clocks. Registers that
 load only on an event, such as the queue entries, the configuration and
 the output register, are gated by that event instead. The project's
 own check counts 99.92% of the flops behind a gate on the release
-layout (Sundance-SCD Runs, Run 06).
+layout (Sundance-SCD Runs, Run 07).
 
 Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
 twins after the floorplan and stitched by location after global
@@ -711,41 +718,49 @@ because they lie on the block's most critical control path.
 12.5 Size
 ---------
 
-The block places about 89,000 standard cells and routes about 101,000
-with two intra lanes, against the 80,000 placed cells first planned.
-Two lanes is the smallest count accepted, so the lane parameter cannot
-bring the size down further, and no unit is padded or cut to meet the
-first figure. The size of each unit is given in the following table,
+The block places 82,751 standard cells and routes 87,789 with two
+intra lanes, against the 80,000 placed cells first planned (Sundance-SCD
+Runs, Run 07). Two lanes is the smallest count accepted, and three
+lanes would add about 4,400 placed cells, so two lanes stays the count
+nearest 80,000. The size of each unit is given in the following table,
 from each unit synthesized alone with the block's settings
-(``make unit-sizes``, commit 0a79a3f). The first estimates were made
-before the RTL, taken for two lanes. The search's parts are listed below
-its total, with a window and a SAD row counted 17 times.
+(``make unit-sizes`` and the same script on the search's parts, commit
+99b0b44), next to release 1.0 (commit 0a79a3f). The first estimates
+were made before the RTL, taken for two lanes. The search's parts are
+listed below its total, with a window and a SAD row counted 17 times.
 
-========================  ============  ==========  =========
-Unit                      First plan    Cells       Registers
-========================  ============  ==========  =========
-Reset                     -             5           2
-Intake                    2,500         1,078       458
-Configuration             800           1,018       380
-Decimation                2,500         1,167       297
-Intra costing             18,500        14,765      4,115
-Region search             40,700        54,023      14,890
-Reference ring            6,500         10,715      4,975
-Row clamp                 3,000         1,586       176
-Windows (17)              11,900        18,921      4,012
-SAD rows (17)             15,300        21,879      4,522
-Reduction                 4,000         2,272       519
-Strip logic               4,000         9,112       2,663
-Results                   1,500         703         339
-Sum of units              70,500        81,871      23,144
-Flat netlist              -             81,655      22,941
-========================  ============  ==========  =========
+========================  ==========  ==========  ==========  =========
+Unit                      First plan  Cells 1.0   Cells 1.1   Registers
+========================  ==========  ==========  ==========  =========
+Reset                     -           5           5           2
+Intake                    2,500       1,078       1,077       458
+Configuration             800         1,018       1,018       380
+Decimation                2,500       1,167       1,159       297
+Intra costing             18,500      14,765      14,680      4,115
+Region search             40,700      54,023      51,244      14,890
+Reference ring            6,500       10,715      10,299      4,975
+Row clamp                 3,000       1,586       1,586       176
+Windows (17)              11,900      18,921      18,836      4,012
+SAD rows (17)             15,300      21,879      17,663      4,522
+Reduction                 4,000       2,272       2,255       519
+Strip logic               4,000       9,112       7,550       2,663
+Results                   1,500       703         350         135
+Sum of units              70,500      81,871      77,083      22,940
+Flat netlist              -           81,655      76,930      22,737
+========================  ==========  ==========  ==========  =========
 
-The region search is the main excess. The ring's 17 registered 256-bit
-bank outputs alone are 4,352 flops, each window holds two ring words
-with their column clamping (1,113 cells against 700 planned), and each
-SAD row 1,287 cells against 900. The strip logic keeps the previous
-frame's 68 strip costs of 24 bits in flops, which doubles its first
-estimate. Scan swap, timing repair and the tree then add about 8% at
-placement and 24% by the end of routing (Sundance-SCD Runs, Runs 01
-and 04).
+Release 1.1 has the same registers, storage places and schedule as
+1.0. The scan flops have only an inverted output, so a register that
+stores its own value needs an inverter behind it, and the 1.0 netlist
+held about 12,500 such inverters. Synthesis now lets a register store
+the complement where that saves gates, under its own name, and the
+RTL holds the strip's cost ring, the SAD rows' differences,
+accumulators and shadow entries, and the ring's write lanes and bank
+addresses as complements where the next flop or a macro pin takes the
+inverted output. The results unit synthesized alone has 135 registers
+against 339 in 1.0, while the flat netlist keeps all 22,737 registers
+of 1.0. The cause of the difference in the unit alone was not looked
+into. The region search is
+still the main excess: the ring's 17 registered bank outputs are 4,352
+flops, and its 256-bit write data to all 17 banks takes about 2,400
+buffers in the layout (Sundance-SCD Runs, Run 07).
