@@ -10,8 +10,10 @@ Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its figures. Timing is at the SS
 corner (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the macros
 and the 22 ps setup uncertainty. Placed timing uses ideal clocks.
-Cells are placed standard cells without taps and macros. Utilization
-counts cells, taps and macros over the core.
+Cells are standard cells without taps and macros, counted after
+placement and after routing. Run 01 stopped at placement, and the
+placed counts of Run 05 were not recorded. Utilization counts cells,
+taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,7 @@ counts cells, taps and macros over the core.
      - INTRA_LANES
      - Synth cells
      - Placed cells
+     - Routed cells
      - WNS ps
      - TNS ps
      - Hold ps
@@ -35,6 +38,7 @@ counts cells, taps and macros over the core.
      - 6
      - 97,854
      - 105,420
+     - not routed
      - +5.8
      - 0
      - not run
@@ -48,6 +52,7 @@ counts cells, taps and macros over the core.
      - 2
      - 80,896
      - 87,923
+     - not routed
      - +31.0
      - 0
      - not run
@@ -60,6 +65,7 @@ counts cells, taps and macros over the core.
      - GDS
      - 2
      - 81,655
+     - 88,613
      - 99,454
      - +20.5
      - 0
@@ -73,6 +79,7 @@ counts cells, taps and macros over the core.
      - whole sign-off
      - 2
      - 81,635
+     - 88,613
      - 99,454
      - +26.6
      - 0
@@ -86,6 +93,7 @@ counts cells, taps and macros over the core.
      - whole sign-off
      - 2
      - 81,635
+     - 88,613
      - 101,006
      - +23.0
      - 0
@@ -99,6 +107,7 @@ counts cells, taps and macros over the core.
      - slack and electrical
      - 2
      - 81,635
+     - not recorded
      - 95,399
      - +28.3
      - 0
@@ -112,6 +121,7 @@ counts cells, taps and macros over the core.
      - IR drop, DRC
      - 2
      - 81,635
+     - not recorded
      - 101,999
      - +16.1 (flow)
      - 0
@@ -125,6 +135,7 @@ counts cells, taps and macros over the core.
      - whole sign-off
      - 2
      - 80,965
+     - 88,188
      - 93,236
      - +25.7
      - 0
@@ -133,3 +144,17 @@ counts cells, taps and macros over the core.
      - 0
      - 415.58 x 259.74
      - 61.56
+   * - `07 release 1.1 <07_recovery.rst>`_
+     - 99b0b44
+     - whole sign-off
+     - 2
+     - 76,910
+     - 82,751
+     - 87,789
+     - +8.9
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.51
