@@ -124,7 +124,8 @@ Open, none of which the sign-off command fails:
 - The IR drop feeds every M9 strap as an ideal supply, and the drop
   with the SoC's real feed points is not known.
 - The DRC deck judges 227 of the die's 1,134 windows in a draw. On the
-  release build it also ran with two further draws (Run 07). LVS is a
+  release build it also ran with two further draws, both clean, so at
+  most 681 windows were judged (Run 07). LVS is a
   trace of metal and vias to the cells' pins, because the kit has no
   LVS deck, and the SRAMs are taken as their LEF pins.
 - The hand-off timing models were not used in timing at the level
