@@ -22,7 +22,7 @@ RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-sizes floorplan place floorplan-check early image doc-image test FORCE \
-        cts route final gds equiv eco views net-slew buffer-counts
+        cts route final gds equiv eco views net-slew buffer-counts clock-report
 all: place
 
 # ---------------------------------------------------------------------
@@ -146,7 +146,8 @@ LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOKS)
 cts: $(LAYOUT_DIR)/8_cts_repair.odb
 
 $(STAMPS)/7_cts.sha: $(LAYOUT_DIR)/6_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/tree_builder.tcl flow/scan_reorder.tcl flow/macro_clock_delay.tcl $(LOADER) $(LAYOUT_DIR)/6_place.odb)
+	$(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/tree_builder.tcl flow/scan_reorder.tcl flow/macro_clock_delay.tcl \
+	  $(LOADER) $(LAYOUT_DIR)/6_place.odb)
 
 $(LAYOUT_DIR)/7_cts.odb: $(STAMPS)/7_cts.sha
 	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
@@ -233,6 +234,15 @@ NET_SLEW_SPEF ?=
 net-slew: $(LAYOUT_DIR)/final.odb
 	NET_SLEW_SPEF=$(NET_SLEW_SPEF) $(call run_layout,scripts/report_net_slew.tcl,$(LAYOUT_DIR)/net_slew.log)
 	@cat $(LAYOUT_DIR)/reports/net_slew.txt
+
+# Clock arrival, spread and tree cells of the routed layout. The kit has
+# one set of extraction rules, so the flow's SPEF serves both corners.
+clock-report: $(LAYOUT_DIR)/final.odb
+	CLOCK_STAGE=final CLOCK_SPEF_SS=$(LAYOUT_DIR)/final.spef CLOCK_SPEF_FF=$(LAYOUT_DIR)/final.spef \
+	  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+	  $(LAYOUT_TOOL) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/clock_report_final.txt
 
 # Buffers and inverters by cause, and those new in each stage
 BUFFER_STAGES := 5_scan_swap 6_place 7_cts 8_cts_repair 9_groute 11_eco final

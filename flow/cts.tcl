@@ -11,7 +11,7 @@ source flow/corners.tcl
 # ---------------------------------------------------------------------
 # The SRAM clock pins stay behind their stage gates and are balanced
 # with the registers there, so no macro tree of their own is built.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+source flow/clock_trunk.tcl
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------

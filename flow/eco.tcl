@@ -155,12 +155,15 @@ while {($misses ne "" || ($eco_script ne "" && $rounds == 0)) && $rounds < $eco_
 
   # Hold on the layout's own extraction, which is still loaded, and
   # setup on global-route estimates for the nets that change
+  # Repair aims a picosecond over the floor, since it stops at its margin
+  # and the check below takes the floor as a strict bound
+  set repair_margin [expr {$eco_hold_floor + 1}]
   if {[lsearch -glob $misses "hold func*"] >= 0} {
-    repair_timing -hold -hold_margin $eco_hold_floor {*}$hold_repair_options
+    repair_timing -hold -hold_margin $repair_margin {*}$hold_repair_options
   }
   if {[lsearch -glob $misses "hold scan_shift*"] >= 0} {
     read_mode scan_shift
-    repair_timing -hold -hold_margin $eco_hold_floor {*}$hold_repair_options
+    repair_timing -hold -hold_margin $repair_margin {*}$hold_repair_options
     read_mode func
   }
   estimate_parasitics -global_routing

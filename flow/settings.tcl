@@ -164,7 +164,41 @@ foreach cell $sram_cells {
 # ---------------------------------------------------------------------
 set clock_max_skew    30
 set clock_max_slew    45
+# Leaves aim at 45 ps scaled by this over 0.6, which is 60 ps at SS and
+# about 45 ps at TT, under the 60 ps clock-pin limit there. Larger
+# clusters took the tree from 1,672 to about 1,000 cells.
+set clock_load_ratio  0.8
 
+# Designed upper levels, on the upper clock layers at double spacing.
+# Double width routed too, but the wire estimate of the tree stages does
+# not see it, so extraction moved the taps apart after the tree was
+# balanced (hold -5.9 ps before repair on the routed layout, against
+# +0.9 ps at single width). A tap that the center reaches this much
+# earlier than the latest gets a matching buffer ahead of it.
+set trunk_root_cell   BUFx24_ASAP7_75t_L
+set trunk_cell        BUFx24_ASAP7_75t_L
+set clock_tap_cell    BUFx24_ASAP7_75t_L
+set tap_match_cell    BUFx16f_ASAP7_75t_L
+set tap_match_threshold 15.0
+set clock_leaf_cell   BUFx8_ASAP7_75t_L
+# A gate whose registers span more than this, in um of half perimeter,
+# hangs on the center driver, one level above the taps
+set clock_wide_span   400.0
+# Gates whose enable an input port reaches through at most this many
+# cells get this many buffers of clock delay ahead of them
+set clock_port_levels 8
+set clock_port_gate_delay 3
+set clock_gate_delay_cell BUFx6f_ASAP7_75t_L
+# A delay comes out again where the gate's registers end later than the
+# block's mean by more than this, in ps, since they launch and capture
+# at the ports
+set clock_port_tolerance 10.0
+# A wide group that ends earlier than the mean by more than this gets up
+# to this many matching buffers ahead of its gate
+set clock_wide_tolerance 5.0
+set clock_wide_delay_limit 2
+set trunk_layers      M6-M7
+set trunk_ndr_spacing {M6:M7 *2}
 # Registers that launch into the SRAMs get their clock up to this many
 # buffers later, as far as the hold slack at their own inputs allows
 set macro_delay_buffer BUFx4_ASAP7_75t_L
