@@ -22,7 +22,7 @@ RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-sizes floorplan place floorplan-check early image doc-image test FORCE \
-        cts route final gds equiv eco views net-slew buffer-counts clock-report
+        cts route final gds equiv eco views net-slew buffer-counts clock-report doc-clock-image
 all: place
 
 # ---------------------------------------------------------------------
@@ -235,14 +235,24 @@ net-slew: $(LAYOUT_DIR)/final.odb
 	NET_SLEW_SPEF=$(NET_SLEW_SPEF) $(call run_layout,scripts/report_net_slew.tcl,$(LAYOUT_DIR)/net_slew.log)
 	@cat $(LAYOUT_DIR)/reports/net_slew.txt
 
-# Clock arrival, spread and tree cells of the routed layout. The kit has
-# one set of extraction rules, so the flow's SPEF serves both corners.
+# Clock arrival, spread and tree cells of the routed layout, one corner
+# a session. The kit has one set of extraction rules, so the flow's SPEF
+# serves every corner.
 clock-report: $(LAYOUT_DIR)/final.odb
-	CLOCK_STAGE=final CLOCK_SPEF_SS=$(LAYOUT_DIR)/final.spef CLOCK_SPEF_FF=$(LAYOUT_DIR)/final.spef \
-	  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
-	  $(LAYOUT_TOOL) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1; }
-	@cat $(LAYOUT_DIR)/reports/clock_report_final.txt
+	@for corner in SS TT FF; do \
+	  CLOCK_STAGE=final CLOCK_CORNER=$$corner CLOCK_SPEF=$(LAYOUT_DIR)/final.spef \
+	    LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+	    $(LAYOUT_TOOL) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+	@cat $(addprefix $(LAYOUT_DIR)/reports/clock_report_final_,$(addsuffix .txt,SS TT FF))
+
+# Drawing of the clock tree for the documents
+doc-clock-image: $(LAYOUT_DIR)/final.odb
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_FILE=$(LAYOUT_DIR)/clock_tree.mvg \
+	  $(LAYOUT_TOOL) -exit scripts/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
+	magick mvg:$(LAYOUT_DIR)/clock_tree.mvg -resize 900x -colors 64 -strip doc/clock_tree.png
 
 # Buffers and inverters by cause, and those new in each stage
 BUFFER_STAGES := 5_scan_swap 6_place 7_cts 8_cts_repair 9_groute 11_eco final

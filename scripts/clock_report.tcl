@@ -3,24 +3,40 @@
 # =====================================================================
 
 # A record for the run notes, not a check. CLOCK_STAGE names the saved
-# stage, and CLOCK_SPEF_SS and CLOCK_SPEF_FF, if given, the extracted
-# wires of each corner; without them the wires are estimated.
+# stage, CLOCK_CORNER the corner (SS, TT or FF), which is loaded alone,
+# and CLOCK_SPEF, if given, the extracted wires; without it the wires
+# are estimated. Arrivals are without the 5% derates, as the port
+# budgets count them.
 source flow/settings.tcl
-set start $::env(CLOCK_STAGE)
-source flow/corners.tcl
+set start  $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+set layout $::env(LAYOUT_DIR)
+set reports $layout/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+foreach lib $slow_libs {
+  if {[string match *fakeram* $lib]} {
+    read_liberty $lib
+  } else {
+    read_liberty [string map [list _SS_ _${corner}_] $lib]
+  }
+}
+read_db $layout/$start.odb
+read_sdc constraints/sundance_scd_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-# Arrivals without the 5% derates, as the port budgets count them
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-if {[info exists ::env(CLOCK_SPEF_SS)] && $::env(CLOCK_SPEF_SS) ne ""} {
-  read_spef -corner ss $::env(CLOCK_SPEF_SS)
-  read_spef -corner ff $::env(CLOCK_SPEF_FF)
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
 } else {
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set out   [open $reports/clock_report_$start.txt w]
+set out   [open $reports/clock_report_${start}_$corner.txt w]
 
 # ---------------------------------------------------------------------
 # Clock cells
@@ -67,15 +83,15 @@ foreach key [lsort -dictionary [array names cells]] {
 # ---------------------------------------------------------------------
 # Upper levels
 # ---------------------------------------------------------------------
-puts $out "\nUpper levels (arrival at the output, ps, SS and FF)"
+puts $out "\nUpper levels (arrival at the output at $corner, ps)"
 foreach inst [$block getInsts] {
-  if {![regexp {^clk_(root|center|west|middle|east|column|tap|rung|leaf)} [$inst getName]]} continue
+  if {![regexp {^clk_(root|center|match|tap|gate_delay|wide_delay|leaf)} [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set pin [get_pins [$inst getName]/Y]
   set loads [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
-  puts $out [format "  %-24s %-22s %7.1f %7.1f  %7.1f %7.1f  loads %3d" [$inst getName] \
+  puts $out [format "  %-24s %-22s %7.1f %7.1f  %7.1f  loads %3d" [$inst getName] \
     [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $loads]
+    [get_property $pin arrival_max_rise] $loads]
 }
 
 # ---------------------------------------------------------------------
@@ -121,36 +137,30 @@ foreach inst [$block getInsts] {
 }
 set launching [lsort -unique $launching]
 
-set late {}
-set early {}
+set arrivals {}
 set ranked {}
-set launch_late {}
-set launch_early {}
+set launch {}
 set slew 0.0
 foreach name $registers {
   set pin [get_pins $name/CLK]
   set behind_delay [string match macro_launch* [get_full_name [get_nets -of_objects $pin]]]
   if {$behind_delay || [lsearch -sorted -exact $launching $name] >= 0} {
-    lappend launch_late  [get_property $pin arrival_max_rise]
-    lappend launch_early [get_property $pin arrival_min_rise]
+    lappend launch [get_property $pin arrival_max_rise]
     continue
   }
-  lappend late  [get_property $pin arrival_max_rise]
-  lappend early [get_property $pin arrival_min_rise]
+  lappend arrivals [get_property $pin arrival_max_rise]
   lappend ranked [list $name [get_property $pin arrival_max_rise]]
   set slew [expr {max($slew, [get_property $pin slew_max])}]
 }
-puts $out "\nRegister clock arrival, SRAM launch registers apart ([llength $late] registers)"
-puts $out [format "  SS        min %6.1f  mean %6.1f  max %6.1f ps" {*}[summary $late]]
-puts $out [format "  FF        min %6.1f  mean %6.1f  max %6.1f ps" {*}[summary $early]]
-if {[llength $launch_late]} {
-  puts $out "SRAM launch registers ([llength $launch_late] registers, $macro_launch delay buffers)"
-  puts $out [format "  SS        min %6.1f  mean %6.1f  max %6.1f ps" {*}[summary $launch_late]]
-  puts $out [format "  FF        min %6.1f  mean %6.1f  max %6.1f ps" {*}[summary $launch_early]]
+puts $out "\nRegister clock arrival at $corner, SRAM launch registers apart ([llength $arrivals] registers)"
+puts $out [format "  min %6.1f  mean %6.1f  max %6.1f ps" {*}[summary $arrivals]]
+if {[llength $launch]} {
+  puts $out "SRAM launch registers ([llength $launch] registers, $macro_launch delay buffers)"
+  puts $out [format "  min %6.1f  mean %6.1f  max %6.1f ps" {*}[summary $launch]]
 }
-puts $out [format "  Worst clock-pin slew at SS %.1f ps" $slew]
+puts $out [format "  Worst clock-pin slew %.1f ps" $slew]
 set ranked [lsort -real -index 1 $ranked]
-puts $out "  Earliest and latest at SS:"
+puts $out "  Earliest and latest:"
 foreach entry [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]] {
   puts $out [format "    %-60s %6.1f" {*}$entry]
 }
@@ -193,8 +203,7 @@ proc port_registers {net forward levels} {
   return $found
 }
 
-set mean_late  [lindex [summary $late] 1]
-set mean_early [lindex [summary $early] 1]
+set mean [lindex [summary $arrivals] 1]
 set port_insts {}
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -205,10 +214,9 @@ foreach port [$block getBTerms] {
 set offsets {}
 foreach inst [lsort -unique $port_insts] {
   set pin [get_pins [$inst getName]/CLK]
-  lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean_late}]
-  lappend offsets [expr {[get_property $pin arrival_min_rise] - $mean_early}]
+  lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
 }
-puts $out [format "  Port registers (%d) against the mean at SS and FF  %6.1f to %6.1f ps" \
+puts $out [format "  Port registers (%d) against the mean  %6.1f to %6.1f ps" \
   [llength [lsort -unique $port_insts]] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # Gate groups, earliest and latest
@@ -238,9 +246,9 @@ foreach inst [$block getInsts] {
   }
 }
 set groups [lsort -real -index 2 $groups]
-puts $out "\nGate groups by mean register arrival at SS (gate, registers, mean, gate clock)"
+puts $out "\nGate groups by mean register arrival (gate, registers, mean, gate clock)"
 foreach group [concat [lrange $groups 0 7] [lrange $groups end-7 end]] {
   puts $out [format "  %-52s %5d %7.1f %7.1f" {*}$group]
 }
 close $out
-puts "Clock report: $reports/clock_report_$start.txt"
+puts "Clock report: $reports/clock_report_${start}_$corner.txt"
