@@ -136,6 +136,9 @@ foreach inst [$block getInsts] {
   }
 }
 set launching [lsort -unique $launching]
+set launch_list [open $reports/clock_launch_registers_$start.txt w]
+foreach name $launching { puts $launch_list $name }
+close $launch_list
 
 set arrivals {}
 set ranked {}
