@@ -168,6 +168,66 @@ longer cases and the unit runners also run there.
        reset
      - passed
 
+   * - DR-13
+     - Clock plan, tap arrival. The center driver reaches the outer taps
+       18 to 19 ps after the middle tap on double-width M6 and M7, not
+       35 ps, so a BUFx16f matching buffer of 30 ps makes the middle tap
+       the latest by 11 to 17 ps. Trimming the other taps down to BUFx8
+       to match breaks the 60 ps clock slew at SS.
+     - medium
+     - Tap sizing is dropped and every tap is a BUFx24. The matching
+       buffer stays, and the gate whose group spans the core (the ring's
+       bank control with the SRAM clocks) takes its later edge. The tree
+       builder balances the whole tree below the taps and absorbs what
+       the taps leave.
+     - clock report of the release layout (Sundance-SCD Runs, Run 08),
+       sign-off ``clocks`` and ``slack``
+     - passed
+   * - DR-14
+     - Clock plan, port registers. A 30 ps skew bound within a tap and a
+       3 ps tap match let a port register sit 33 ps from the mean at SS,
+       over the 30 ps window of the sign-off clock check.
+     - medium
+     - The clock report gives every port register's offset from the mean
+       at SS and FF. Clock delay ahead of a port-enabled gate is taken
+       out again where its registers end more than 10 ps after the mean.
+     - clock report (Run 08), sign-off ``clocks``
+     - passed
+   * - DR-15
+     - Clock plan, gate enable budget. A gate's clock arrives about
+       117 ps before its registers, and an enable from a port or from
+       ``advance`` is checked against that earlier edge. With
+       ``res_tready`` at 370 ps from the mean, the result gates miss.
+     - high
+     - Gates whose enable comes from an input port through logic alone
+       get up to three buffers of clock delay ahead of them. ``advance``
+       and the reset are timed by the sign-off at every corner; their
+       trees are kept from Release 1.1.
+     - sign-off ``slack`` (gating checks, func at SS), Run 08 worst paths
+     - passed
+   * - DR-16
+     - Clock plan, scan shift. A register behind SRAM launch delay
+       buffers, linked from an undelayed flop of the same leaf, misses
+       shift-mode hold by 15 ps at two buffers.
+     - medium
+     - No change. The delayed registers form a clock leaf of their own,
+       so a chain laid by clock leaf enters them only from another leaf,
+       and shift-mode hold repair pads those links. The chain lengths in
+       section 12.4 now give the rule and the count of the release.
+     - sign-off ``slack`` (scan_shift hold), the scan shift simulation
+     - passed
+   * - DR-17
+     - Clock plan, shared tree. Groups that exchange data can fall to
+       different taps where their spans cross a tap boundary, and the
+       ring gate clocks all 17 banks from one point, away from their
+       capture and write registers, so the derated unshared part grows.
+     - medium
+     - Gates are hung by their own centroid, and the ring gate, whose
+       group spans the core, hangs above the taps. Splitting the ring
+       gate by bank would change the netlist and is not done.
+     - sign-off ``slack`` (hold at FF), hold cells by cause (Run 08)
+     - passed
+
 2. Notes
 ========
 
@@ -179,6 +239,17 @@ without the wait fails at gaps of 14 and 30 cycles.
 The platform's default list of cells not to use bars the scan flops and
 the clock gate cells. The flow lifts that bar, because scan and clock
 gating need them.
+
+DR-13 to DR-17 come from the review of the clock plan of release 1.2
+(specification section 12.4), which worked seven cases through the plan
+with the library's delays and the layers' resistance: tap arrival and
+skew, the gate enable budget, the SRAM hold margin with its later
+launch clocks, scan shift on chains laid by clock leaf, the idle tree
+power, the IR drop under the large tree buffers and the sharing of the
+tree by groups that exchange data. The idle power (about 1 pF switching
+with every gate off, against 10.5 pF of register clock pins), the IR
+drop under the tree buffers (3.6 mV at most) and the SRAM hold margin
+showed no fault.
 
 DR-11 and DR-12 were also checked once with a model checker, outside
 the landing checks. With ``advance`` formed from the registered stall

@@ -17,11 +17,11 @@ records are given in the specification and the interface description
 (Sundance-SCD Specification; Sundance-SCD Interface).
 
 The figures in this document come from the release layout, built at
-commit 99b0b44, which holds 87,789 cells besides taps, fillers and
+commit 231f2e1, which holds 87,571 cells besides taps, fillers and
 macros. The views and the figures marked as hand-off come from ``make
 handoff`` on that layout (the hand-off reports of the release layout,
-commit 99b0b44). The sign-off figures come from the whole sign-off run
-of the same commit (Sundance-SCD Runs, Run 07). That run built the
+commit 231f2e1). The sign-off figures come from the whole sign-off run
+of the same commit (Sundance-SCD Runs, Run 08). That run built the
 layout and the hand-off from a clean checkout in one build folder, so
 the routed DEF, LEF and Liberty models that it checks are those of the
 hand-off.
@@ -212,32 +212,72 @@ func        740 ps      22 ps, 8 ps                 held low
 scan_shift  10 ns       22 ps, 8 ps                 held high
 ==========  ==========  ==========================  ==========================
 
-The insertion delay from ``clk`` to the register clock pins and the
-skew between registers of the release layout are given in the following
-table. The first four rows come from the clock check of the sign-off
-run on its own extraction (Sundance-SCD Runs, Run 07). The last two come
-from the hand-off reports of the release layout, commit 99b0b44, whose
-range includes the 5% early and late derates.
+The clock is distributed by designed upper levels and a tree below
+them (Sundance-SCD Specification, section 12.4). A root buffer at the
+``clk`` pin drives a center driver, which drives five taps in the
+center band on M6 and M7. The tree below the taps is balanced over the
+whole block. The insertion delay from the ``clk`` pin to the register
+clock pins, which the level above balances its clock against, is given
+for each corner and mode in the following table. It comes from the
+clock check of the sign-off run on its own extraction (Sundance-SCD
+Runs, Run 08), as the mean over all register clock pins without
+derates, the figure from which the port budgets count.
 
-==========================================  ==================  ==========================
-Figure                                      Value               Source
-==========================================  ==================  ==========================
-Mean register clock arrival, SS             337.1 ps            sign-off, Run 07
-Mean register clock arrival, FF             216.0 ps            sign-off, Run 07
-Register skew, worst corner                 95.3 ps             sign-off, Run 07
-Clock-pin slew, TT                          30.7 ps             sign-off, Run 07
-Earliest to latest register arrival, SS     292.4 to 436.6 ps   hand-off reports
-Earliest to latest register arrival, FF     176.1 to 269.3 ps   hand-off reports
-==========================================  ==================  ==========================
+======  =====================  =====================  ===================================
+Corner  func                   scan_shift             Registers, earliest to latest
+======  =====================  =====================  ===================================
+SS      325.1 ps               325.1 ps               306.5 to 445.0 ps
+TT      257.5 ps               257.5 ps               240.3 to 337.2 ps
+FF      219.3 ps               219.3 ps               203.4 to 276.6 ps
+======  =====================  =====================  ===================================
 
-At TT the mean arrival is 259.9 ps in the sign-off run. On their own
-extraction the hand-off reports give mean arrivals of 335.0, 257.7 and
-213.8 ps at SS, TT and FF. The latest arrival at every corner is at a
-register that launches into an SRAM and takes a later clock through
-delay buffers, which were added to gain hold at the macro pins. The
-hand-off netlist has 163 registers behind 48 such buffers. The timing
-models carry the tree delays of the hand-off, so the level above
-balances its clock to them.
+Both modes share one tree, so their delays are equal. The hand-off
+timing models carry the same tree delays, so the level above balances
+its clock to them. The worst clock-pin slew is 44.4 ps at TT
+(limit 60 ps), and the registers on port paths lie within
+9.2 ps of the mean at SS (limit 37 ps).
+
+Some registers are clocked early or late on purpose. They are listed in
+the following table, with their arrival at SS from the same sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 40
+
+   * - Registers
+     - Count
+     - Arrival, SS
+     - Reason
+   * - Registers that launch into an SRAM input through at most six
+       cells, among them those behind SRAM launch delay buffers
+     - 726
+     - 313.0 to 445.0 ps
+     - The SRAM inputs need 50 ps of hold. The tree builder and the
+       flow's SRAM launch delay (86 buffers) clock them later to buy
+       that hold.
+   * - Registers behind the pixel port gate and the two result gates
+     - 190
+     - 323.2 to 334.3 ps (port data, queue entry and output registers)
+     - Their gates take up to three buffers of clock delay, so that the
+       gate's enable from a port meets its own clock edge; the delay is
+       taken out where the registers end late.
+   * - Registers behind the ring gate (bank control of all 17 banks and
+       the SRAM clocks)
+     - 367
+     - 306.5 to 336.0 ps, and 314.2 to 386.0 ps for the 166 of them
+       that launch into the SRAMs
+     - The gate's group spans the core, so the gate hangs one level
+       above the taps to start its deeper tree earlier. Its earliest
+       registers are the earliest of the block.
+
+The register skew of the sign-off report, 138.5 ps at SS, is the
+difference between the latest register clock pin and the earliest. The
+latest is an SRAM launch register behind delay buffers, at 445.0 ps,
+and the earliest is ``u_search.u_ring.read_q[6]``, a register of the
+ring gate's group, at 306.5 ps. Without the SRAM launch registers the
+spread is 37.9 ps at SS, 37.6 ps at TT and 38.6 ps at FF, which is the
+tree's own balance.
 
 The 163 clock gates are ICG cells whose test enable ``SE`` is driven
 by ``scan_en`` through a buffer tree with no inversion, which was
@@ -309,9 +349,9 @@ horizontal bands of 10 um, west to east and back again, and the
 ordered list is cut into 16 equal parts. Once the clock tree is built,
 each chain is laid again so that it takes the flops of one clock leaf
 after another, with the same head, tail port and length. In the
-hand-off netlist of the release layout, 15 chains hold 1,421 flops and
-the chain to ``scan_out[15]`` holds 1,422. The order and the lengths
-change with every placement. The scan flops have only an inverted
+release layout 15 chains hold 1,421 flops and one holds 1,422 (the own
+scan shift check of Run 08). The order and the lengths change with
+every placement. The scan flops have only an inverted
 output, so each flop inverts the shifted value. In the RTL ``scan_out``
 is tied low.
 
@@ -337,20 +377,20 @@ ns from the clock edge at the port.
 ======  ==============  ================  ==============================
 Corner  Latest arrival  Earliest arrival  ``scan_en`` stable
 ======  ==============  ================  ==============================
-SS      0.768 ns        0.411 ns          from 0.523 to 0.154 ns before
-FF      0.427 ns        0.226 ns          from 0.272 to 0.055 ns before
+SS      0.780 ns        0.402 ns          from 0.521 to 0.144 ns before
+FF      0.439 ns        0.219 ns          from 0.273 to 0.046 ns before
 ======  ==============  ================  ==============================
 
 The latest arrival is at a scan flop and the earliest at a clock gate.
 Both ends of the window lie before the clock edge at the port, because
-the loads take their clock 0.09 to 0.39 ns after it at SS. A change of
+the loads take their clock 0.16 to 0.44 ns after it at SS. A change of
 ``scan_en`` must fall outside the window. At SS it is taken at an edge
-when it comes 0.523 ns or more before that edge, and only at the next
-edge when it comes less than 0.154 ns before it or later. The level
+when it comes 0.521 ns or more before that edge, and only at the next
+edge when it comes less than 0.144 ns before it or later. The level
 above adds its own delays to ``clk`` and ``scan_en`` and the margins
 that the report leaves out. The 10 ns shift period leaves ample room
 for this. At the 740 ps functional period the window at SS leaves
-0.371 ns for the change before those margins, and no mode of the
+0.363 ns for the change before those margins, and no mode of the
 constraints times such a switch.
 
 9. Port timing
@@ -362,7 +402,7 @@ registers (section 5). Every input is driven by a
 only the worst path of each check, so the slack of each port group
 comes from the per-port reports of the hand-off, on the layout's own
 extraction. The worst slack of each group in the functional mode, from
-the hand-off reports of the release layout, commit 99b0b44, is given in
+the hand-off reports of the release layout, commit 231f2e1, is given in
 the following table. Setup is taken at SS and hold at FF.
 
 .. list-table::
@@ -376,33 +416,33 @@ the following table. Setup is taken at SS and hold at FF.
    * - ``pix_tdata[57:0]``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``
      - input, 0 to 300 ps
      - west
-     - +124.5 ps
-     - +21.4 ps
+     - +186.7 ps
+     - +24.4 ps
    * - ``pix_tready``
      - output, 0 to 300 ps, 5 fF
      - west
-     - +194.8 ps
+     - +185.1 ps
      - +63.4 ps
    * - ``res_tready``
      - input, 0 to 370 ps
      - east
-     - +6.9 ps
-     - +38.8 ps
+     - +32.8 ps
+     - +40.2 ps
    * - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``refresh_pulse``
      - output, 0 to 370 ps, 10 fF
      - east
-     - +50.8 ps
-     - +27.6 ps
+     - +48.9 ps
+     - +45.7 ps
    * - ``rst_n``
      - input, 0 to 370 ps
      - west
-     - +138.3 ps
-     - +22.7 ps
+     - +120.9 ps
+     - +26.7 ps
    * - ``scan_in[15:0]``
      - input, 0 to 370 ps
      - west
-     - +79.6 ps
-     - +21.3 ps
+     - +86.5 ps
+     - +8.4 ps
    * - ``scan_en``, ``scan_out[15:0]``
      - not timed in func
      - west, east
@@ -410,40 +450,42 @@ the following table. Setup is taken at SS and hold at FF.
      - none
 
 In scan shift every port has a budget of 0 to 3 ns. The least setup
-slack there is +6,579.5 ps (``scan_out``, SS) and the least hold slack
-+21.3 ps (``scan_in``, FF). The east ports keep the smallest setup
+slack there is +6,529.7 ps (``scan_out``, SS) and the least hold slack
++8.4 ps (``scan_in``, FF). The east ports keep the smallest setup
 margins. Their budgets are the largest, and ``res_tready`` also drives
 the output register's hold select and the result queue in the same
-cycle. The worst slack of the whole block in the hand-off reports is
-+6.9 ps setup at SS and +5.4 ps hold at FF. At all three corners the
-worst setup slack of the block equals that of ``res_tready`` (+6.9,
-+89.1 and +132.5 ps at SS, TT and FF).
+cycle. The result and pixel port gates take their clock later than
+their tap (section 5), so ``res_tready`` is no longer the block's worst
+path. The worst slack of the whole block in the hand-off reports is
++20.9 ps setup at SS and +6.3 ps hold at FF.
 
 The sign-off run times the same constraints on its own extraction
-(Sundance-SCD Runs, Run 07), and every slack check passed. Its worst
+(Sundance-SCD Runs, Run 08), and every slack check passed. Its worst
 slack of the whole block and of the output paths is given in the
 following table, with the corner and port where it occurs.
 
 ================  =================================  ==================================
 Check             Functional                         Scan shift
 ================  =================================  ==================================
-Setup, all paths  +8.9 ps at SS                      +6,618.1 ps at SS
-Hold, all paths   +5.0 ps at FF                      +5.0 ps at FF
-Output setup      +85.3 ps at SS, ``refresh_pulse``  +6,618.1 ps at SS, ``scan_out[6]``
-Output hold       +49.9 ps at FF, ``res_tdata[38]``  +44.4 ps at FF, ``res_tdata[38]``
+Setup, all paths  +27.3 ps at SS                     +6,567.6 ps at SS
+Hold, all paths   +5.1 ps at FF                      +5.1 ps at FF
+Output setup      +78.1 ps at SS, ``res_tdata[49]``  +6,567.6 ps at SS, ``scan_out[6]``
+Output hold       +66.4 ps at FF, ``res_tdata[39]``  +60.7 ps at FF, ``res_tdata[39]``
 ================  =================================  ==================================
 
-At every corner the worst setup path of the block starts at
-``res_tready``, with +8.9, +89.1 and +133.1 ps at SS, TT and FF, and
-ends at the enable of the result queue's clock gate. No worst hold path
-of any corner starts at a port.
+At SS the worst setup path of the block runs from a window's offset
+register to a current-row register of the search. At TT and FF it
+starts at ``res_tready`` and ends at the enable of the result output
+register's clock gate (+114.1 and +151.4 ps), which has +35.4 ps at SS.
+The worst hold path at FF runs inside the strip logic, and the worst
+hold path from a port is a scan input at +5.5 ps (FF).
 
 10. Power
 =========
 
 Power is given for the sustained run of the testbench
 (``test=workload``) at TT with extracted parasitics, from the sign-off
-run (Sundance-SCD Runs, Run 07). The SRAM Liberty views are typical
+run (Sundance-SCD Runs, Run 08). The SRAM Liberty views are typical
 only and abstract, so the specification adds an estimate for each
 macro: 4 mW for each of the 17 ``fakeram7_256x256``, 2 mW for each of
 the 2 ``fakeram_256x128`` and 1 mW for the ``fakeram7_128x64``, 73 mW
@@ -458,26 +500,30 @@ Part                                           Power
 SRAM macros, Liberty with the run's activity   23.3 mW
 SRAM macros, specification estimates           73.0 mW
 SRAM macros, sum                               96.3 mW
-Standard cells                                 21.4 mW
-Total, estimate                                117.7 mW
+Standard cells                                 20.8 mW
+Total, estimate                                117.1 mW
 =============================================  ===========
 
-The standard cells divide into 5.9 mW of clock, 11.6 mW sequential and
-3.9 mW combinational power. The Liberty part of the total, 44.7 mW,
-divides into 35.0 mW internal, 6.9 mW switching and 2.76 mW leakage.
+The standard cells divide into 5.10 mW of clock, 11.73 mW sequential
+and 3.95 mW combinational power. The Liberty part of the total,
+44.1 mW, divides into 34.5 mW internal, 6.8 mW switching and 2.78 mW
+leakage.
 The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 While the block is idle after reset with no stream, its standard cells
-take 1.54 mW (7.15% of the 21.49 mW they take in the sustained run) and
-its macros 2.58 mW by their Liberty, without the per-macro estimates.
-These come from the project's own idle check (``make
-check-idle-power``), which ``make signoff`` ran on the release layout
-after the sign-off command, at TT on the layout's own extraction. It
-passed against its limit of 15% of the sustained run. Its own analysis
-of the sustained run divides the standard cells into 5.94 mW of clock,
-11.61 mW sequential and 3.94 mW combinational power, and gives the
-macros 23.23 mW by their Liberty.
+take 1.52 mW (7.38% of the 20.64 mW they take in the sustained run),
+of which 1.32 mW is clock power, and its macros 2.58 mW by their
+Liberty, without the per-macro estimates. These come from the
+project's own idle check (``make check-idle-power``), which ``make
+signoff`` ran on the release layout after the sign-off command, at TT
+on the layout's own extraction. It passed against its limit of 15% of
+the sustained run. Its own analysis of the sustained run divides the
+standard cells into 5.05 mW of clock, 11.64 mW sequential and 3.94 mW
+combinational power, and gives the macros 23.23 mW by their Liberty.
+With every clock gate closed, the root, the center driver, the taps,
+the nets down to the gates and the gates' clock pins still switch,
+which the SoC's standby budget counts.
 
 The static IR drop uses the same power, estimates included, at the
 0.7 V TT supply, with every M9 strap of each net taken as a feed
@@ -487,8 +533,8 @@ on each rail.
 =====  ===============  ==========================================
 Rail   Drop             Worst location
 =====  ===============  ==========================================
-VDD    0.91% (6.39 mV)  ``clkbuf_leaf_7_clk``, (94.61, 77.49) um
-VSS    0.59% (4.13 mV)  ``_096321_``, (21.55, 82.08) um
+VDD    1.37% (9.57 mV)  ``clkbuf_leaf_16__027481_``, (61.29, 95.31) um
+VSS    0.81% (5.70 mV)  ``clkbuf_leaf_1_clk_tap_242480``, (201.80, 84.24) um
 =====  ===============  ==========================================
 
 The drop of the level above, from its bumps to these straps, comes on
@@ -498,7 +544,7 @@ top of these figures.
 ==========================
 
 The whole sign-off run of the release commit passed every check that
-applies to the block (Sundance-SCD Runs, Run 07). The following was run
+applies to the block (Sundance-SCD Runs, Run 08). The following was run
 on the views of the release layout. The LEF carries 76 VDD and 77 VSS
 straps on M9 and 90 VDD and 87 VSS shapes on M8 in its supply pins, as
 the abstract step also reports. The abstract step stops with an error when a supply net
@@ -508,7 +554,7 @@ load and clock slew of every table, the clock-to-output of every output
 falls from SS through TT to FF in the models of both modes. The
 committed LEF and Liberty files are equal byte for byte to those of the
 hand-off, and the sign-off comparison of committed and built views
-passed on these files in Run 07. The same comparison failed on a copy
+passed on these files in Run 08. The same comparison failed on a copy
 of an earlier layout's views with one Liberty value raised by 5% and
 one M8 strap removed from the LEF. The scan chain lengths and the phase
 of ``scan_en`` at all 22,737 scan flops and 163 clock gates were traced

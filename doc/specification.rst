@@ -574,8 +574,8 @@ The outline is a 1.6:1 rectangle at 62% utilization, counting standard
 cells, taps and macros over the core area. The core is sized from the
 synthesized netlist for the routed cell area, with every flop counted
 as its scan twin. The figures below are those of the floorplan of the
-release 1.1 layout (Sundance-SCD Runs, Run 07), and the derivation is
-given in the following table.
+release 1.1 and 1.2 layouts (Sundance-SCD Runs, Runs 07 and 08), and
+the derivation is given in the following table.
 
 ==================================================  ==============
 Item                                                Value
@@ -650,22 +650,83 @@ own, where the 128x64 macro faces the line-store macro below it, in
 release 1.0 as in 1.1, and the sign-off grid check passes with them.
 With the grid of 10.8 um and two columns of cuts, the VDD drop was
 2.49% against the 2.5% limit (Sundance-SCD Runs, Run 04). The drop of
-the release layout is given in Sundance-SCD Runs, Run 07.
+the release layout is given in Sundance-SCD Runs, Run 08.
 
-12.4 Clock gating and scan
---------------------------
+12.4 Clock distribution, clock gating and scan
+----------------------------------------------
 
-One clock tree serves the block, built for a skew of at most 30 ps
-and a clock slew of at most 45 ps, with the SRAMs' clock pins behind
-their stage gates and balanced with the registers there. The SRAM
-inputs need 50 ps of hold. Registers that launch into an SRAM input
-that misses the hold margin at FF get their clock later, behind one to
-four buffers of their own, as far as the hold slack at their own
-inputs and the clock slew allow, so that the SRAM margin is bought
-with clock arrival before delay cells are added. On the release 1.1
-layout the mean clock arrival at the registers is 337.1 ps at SS and
-216.0 ps at FF, the skew at the port registers 10.1 ps and the worst
-clock-pin slew 30.7 ps at TT (Sundance-SCD Runs, Run 07). Clock gates (ICG cells with ``SE`` tied to
+The clock enters on the west edge in the center band (``clk`` at
+y = 124.6 um). Its upper levels are designed from the floorplan and
+built by the flow's own script, which finds the core, the macro rows,
+their channels and the clock gates by query. A root buffer at the pin
+drives a center driver at the middle of the band, and the center driver
+drives five taps, one at each pair of facing channels, at the midpoint
+of the north and south channel centers (38.7, 120.0, 209.5, 298.6 and
+388.7 um). Each tap thus serves one channel of each macro row and the
+band between them. The nets of these levels are routed on M6 and M7 at
+double spacing. The levels are given in the following table, with the
+arrival at each cell's output on the routed layout of release 1.2,
+without derates (Sundance-SCD Runs, Run 08). Lengths are Manhattan
+distances to the loads.
+
+=========================  ========  ============  =====================  ==============  ==============
+Level                      Cell      Layers        Load                   Arrival, SS     Arrival, FF
+=========================  ========  ============  =====================  ==============  ==============
+Root, at the clk pin       BUFx24    M6, M7        center, 213 um         31.7 ps         18.4 ps
+Center driver              BUFx24    M6, M7        4 taps, 89 to 179 um   109.3 ps        76.2 ps
+Matching buffer            BUFx16f   M6, M7        middle tap             145.3 ps        97.9 ps
+Taps (5)                   BUFx24    M6, M7 above  tree builder's nets    173.6 to        115.2 to
+                                                                          197.6 ps        145.5 ps
+Ring gate delay            BUFx16f   M6, M7        ring gate              174.6 ps        118.0 ps
+Port gate delays (7)       BUFx6f    tree layers   port-enabled gates     218.1 to        158.0 to
+                                                                          268.2 ps        181.6 ps
+Other registers            SDFH      M4 to M7      -                      329.6 ps mean   220.6 ps mean
+=========================  ========  ============  =====================  ==============  ==============
+
+The last row excludes the SRAM launch registers described below. The
+center driver reaches the middle tap before the outer ones, so the
+middle tap has a matching buffer ahead of it. Below the taps the tree
+builder builds the nets to the gates and the leaf trees under them. It
+times the whole tree from ``clk`` with the upper levels fixed, so it
+balances the registers of all taps together, with a skew bound of
+30 ps and leaves aimed at 60 ps at SS, against the 60 ps clock-pin
+limit at TT.
+
+Each clock gate is moved to the centroid of its registers, so that it
+stands with its group, and hangs on the tap nearest in x. Groups that
+exchange data on short paths stand in the same column and share the tree
+down to their tap: the row shadows with the reduction, the configuration
+shadow with the active context, the pixel port registers with the
+intake, and the configuration context with the strip. The 18 registers
+without a gate hang on a leaf driver (BUFx8) of their tap. Two kinds of
+gate are hung differently:
+
+- The ring's gate drives the bank control registers of all 17 banks and
+  the SRAM clocks, a group that spans the core. Its tree is deeper than
+  a tap's, so it hangs on the matching buffer, one level above the taps,
+  with a BUFx16f of its own where its registers still come early.
+- A gate whose enable comes from an input port through logic alone
+  (the pixel port gate and the two result gates) is checked against its
+  own clock edge, while the port budget counts from the mean register
+  arrival. Such a gate gets up to three BUFx6f of clock delay ahead of
+  it, and a delay comes out again where the gate's registers end more
+  than 10 ps after the mean, because they also launch or capture at the
+  ports.
+
+The SRAM inputs need 50 ps of hold. Registers that launch into an SRAM
+input that misses the hold margin at FF get their clock later, behind
+one to four buffers of their own on their leaf, as far as the hold
+slack at their own inputs and the clock slew allow, so that the SRAM
+margin is bought with clock arrival before delay cells are added. These
+registers, and those that the tree builder itself clocks late for the
+same hold, are the block's designed skew. They are counted apart from
+the register spread, as registers that reach an SRAM input through at
+most six cells.
+
+12.4.1 Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates (ICG cells with ``SE`` tied to
 ``scan_en``) are placed per stage group, and the two-lane netlist holds
 163 of them. The groups are listed in the
 following table.
@@ -691,7 +752,7 @@ or the internal reset, so an empty pipe stops its clocks. Registers that
 load only on an event, such as the queue entries, the configuration and
 the output register, are gated by that event instead. The project's
 own check counts 99.92% of the flops behind a gate on the release
-layout (Sundance-SCD Runs, Run 07).
+layout (Sundance-SCD Runs, Run 08).
 
 Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
 twins after the floorplan and stitched by location after global
@@ -699,8 +760,11 @@ placement, in horizontal bands of 10 um taken west to east and back.
 Once the clock tree is built, each chain is laid again so that it takes
 the flops of one clock leaf after another, in bands of 20 um, with the
 same head, tail port and length. A link inside one leaf sees almost no
-clock skew, so it needs no hold buffer in the shift mode. Run 01 gave
-16 chains of 1,433 to 1,434 flops. The scan flops have only an inverted
+clock skew, so it needs no hold buffer in the shift mode. Registers
+behind SRAM launch delay buffers form a leaf of their own, so a chain
+enters them only from another leaf, and shift-mode hold repair pads
+those links. The chains are balanced to within one flop, which gives 16
+chains of 1,421 to 1,422 flops on the release layout. The scan flops have only an inverted
 output, so each link inverts the shifted value.
 
 ``scan_en``, the internal reset and ``advance`` with the wide clock-gate
@@ -718,9 +782,9 @@ because they lie on the block's most critical control path.
 12.5 Size
 ---------
 
-The block places 82,751 standard cells and routes 87,789 with two
+The block places 82,751 standard cells and routes 87,571 with two
 intra lanes, against the 80,000 placed cells first planned (Sundance-SCD
-Runs, Run 07). Two lanes is the smallest count accepted, and three
+Runs, Run 08). Two lanes is the smallest count accepted, and three
 lanes would add about 4,400 placed cells, so two lanes stays the count
 nearest 80,000. The size of each unit is given in the following table,
 from each unit synthesized alone with the block's settings
