@@ -158,3 +158,17 @@ taps and macros over the core.
      - 0
      - 414.72 x 259.20
      - 61.51
+   * - `08 release 1.2 <08_clock.rst>`_
+     - 231f2e1
+     - whole sign-off
+     - 2
+     - 76,910
+     - 82,751
+     - 87,571
+     - +27.3
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.44
