@@ -251,7 +251,8 @@ In Run 08 the VDD drop peaks at ``clkbuf_leaf_16__027481_`` (61.29,
 95.31) um, a leaf buffer of the tree in the band beside the line-store
 macros, and the VSS drop at ``clkbuf_leaf_1_clk_tap_242480`` (201.80,
 84.24) um, a leaf buffer of the middle tap at the south macro row. Both
-are far under the 2.5% limit.
+are far under the 2.5% limit. In Run 07 the VDD peak was also at a
+leaf buffer of the tree, ``clkbuf_leaf_7_clk`` (94.61, 77.49) um.
 
 6. Margins and targets
 ======================
@@ -325,8 +326,9 @@ of the tree, still far under the limit.
 No timing was run at a level above with the hand-off views. The trial
 builds of section 3 were judged by the flow's own reports and the
 clock report; only the kept version went through the sign-off
-command's timing checks before the release (a partial run of slack,
-clocks and electrical, stopped once the release build was started),
+command's timing checks before the release (a run of slack, clocks,
+electrical, power and IR on the same layout, stopped before its power
+check once the release build was started),
 and the versions' power was not measured. The designed skew of the
 tree builder's own later clocks for SRAM launch registers was not
 separated from that of the flow's delay buffers. LVS was a trace of
