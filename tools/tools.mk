@@ -36,6 +36,13 @@ define run_layout
 	  || { tail -20 $(2); exit 1; }
 endef
 
+# The same in another layout folder: $(1) folder, $(2) script, $(3) log
+define run_layout_in
+	LAYOUT_DIR=$(1) NETLIST=$(NETLIST) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+endef
+
 # ---------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------
@@ -55,12 +62,17 @@ REF_LIBS    := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 
 # $(1) netlist, $(2) working folder
 define run_equivalence
+	$(call run_equivalence_of,$(1),$(2),$(RTL_FILES),$(SYNTH_DIR)/stages)
+endef
+
+# $(1) netlist, $(2) working folder, $(3) RTL files, $(4) synthesis stages
+define run_equivalence_of
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top sundance_scd $(addprefix --lib ,$(REF_LIBS)) --remove-port scan_out \
-	  --findings $(2)/in/findings.txt --threads $(THREADS) -o $(2)/in/ref.v $(RTL_FILES) \
+	  --findings $(2)/in/findings.txt --threads $(THREADS) -o $(2)/in/ref.v $(3) \
 	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	python3 flow/remove_ports.py $(1) $(2)/in/net.v --top sundance_scd --port scan_out
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cp -r $(4) $(2)/in/stages
 	cp tools/equiv.yaml $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equivalence: exit $$status"; exit $$status
