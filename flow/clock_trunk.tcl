@@ -11,51 +11,7 @@
 # spans the core, which takes the matching buffer's edge. The tree
 # builder then builds the nets from the taps down and balances them.
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-proc microns {value} { expr {$value / double($::dbu)} }
-
-# ---------------------------------------------------------------------
-# Floorplan by query
-# ---------------------------------------------------------------------
-set core_box [$block getCoreArea]
-set core_x0 [microns [$core_box xMin]]
-set core_x1 [microns [$core_box xMax]]
-set core_y0 [microns [$core_box yMin]]
-set core_y1 [microns [$core_box yMax]]
-
-set north_macros {}
-set south_macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set entry [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  if {abs([lindex $entry 3] - $core_y1) < 1.0} { lappend north_macros $entry }
-  if {abs([lindex $entry 1] - $core_y0) < 1.0} { lappend south_macros $entry }
-}
-
-# Channels between the macros of a row, and at its ends
-proc row_channels {macros} {
-  global core_x0 core_x1 channel_minimum
-  set channels {}
-  set edge $core_x0
-  foreach macro [lsort -real -index 0 $macros] {
-    lassign $macro x0 y0 x1 y1
-    if {$x0 - $edge >= $channel_minimum} { lappend channels [expr {($edge + $x0) / 2}] }
-    set edge [expr {max($edge, $x1)}]
-  }
-  if {$core_x1 - $edge >= $channel_minimum} { lappend channels [expr {($edge + $core_x1) / 2}] }
-  return $channels
-}
-
-set north_channels [row_channels $north_macros]
-set south_channels [row_channels $south_macros]
-if {[llength $north_channels] != [llength $south_channels]} {
-  error "clock trunk: [llength $north_channels] north and [llength $south_channels] south channels"
-}
-set band_y0 [tcl::mathfunc::max {*}[lmap macro $south_macros {lindex $macro 3}]]
-set band_y1 [tcl::mathfunc::min {*}[lmap macro $north_macros {lindex $macro 1}]]
-set band_y  [expr {($band_y0 + $band_y1) / 2}]
+source flow/floorplan_query.tcl
 
 # Taps
 set taps {}

@@ -67,6 +67,9 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 
+source flow/spare_report.tcl
+report_spares $reports/final_spares.txt
+
 set summary [open $reports/final_summary.txt w]
 puts $summary [format "placed_cells     %d" $placed]
 puts $summary [format "slvt_cells       %d (%.1f %%)" $slvt [expr {100.0 * $slvt / $placed}]]

@@ -30,6 +30,7 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 # final places alone.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # ---------------------------------------------------------------------
 # Electrical repair
@@ -58,6 +59,8 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement
+source flow/spare_report.tcl
+report_spares $reports/place_spares.txt
 
 # ---------------------------------------------------------------------
 # Placed timing at SS, ideal clock

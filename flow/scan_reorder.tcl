@@ -82,6 +82,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
   dict lappend leaves [[$inst findITerm CLK] getNet] $inst
 }
 set strip [expr {round($scan_leaf_strip * $dbu)}]

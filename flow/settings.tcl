@@ -110,6 +110,31 @@ set place_density     0.60
 set slvt_limit        28.0
 set clock_wire_layer  M5
 
+# Spare cells
+# Clusters stand on a grid over the center band and along each macro
+# channel, at most this pitch apart, each drawn to the centroid of the
+# registers of its grid cell. A cluster holds the gates of a small
+# change to a field of up to about eight bits. The mux is an AO22 with
+# one of the inverters on its select, since the library has no 2:1 mux.
+set spare_prefix      spare_
+set spare_pitch       46.0
+set spare_cluster {
+  INVx2_ASAP7_75t_L    3
+  BUFx2_ASAP7_75t_L    2
+  NAND2x1_ASAP7_75t_L  3
+  NOR2x1_ASAP7_75t_L   3
+  AND2x2_ASAP7_75t_L   2
+  OR2x2_ASAP7_75t_L    1
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  XNOR2x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   1
+  SDFHx1_ASAP7_75t_L   1
+}
+set spare_tie_low     TIELOx1_ASAP7_75t_L
+set spare_tie_high    TIEHIx1_ASAP7_75t_L
+
 # Scan chains
 set scan_chains       16
 set scan_strip        10.0
