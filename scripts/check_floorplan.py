@@ -406,11 +406,33 @@ def check_chains(design, masters, settings, report):
             length += 1
             net = net_of.get((flop, "QN")) or net_of.get((flop, "Q"))
         lengths.append(length)
-    left_out = len(flops - visited)
+
+    # Spare flops: a spare name and a clock from tie cells only
+    def tied(net):
+        drivers = [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                   if inst == "PIN" or masters[components[inst]["master"]]["pins"].get(pin) in ("OUTPUT", "INOUT")]
+        return bool(drivers) and all(
+            inst != "PIN" and set(masters[components[inst]["master"]]["pins"].values()) == {"OUTPUT"}
+            for inst, _ in drivers)
+
+    prefix = str(settings.get("spare_prefix", "spare_"))
+    spares = set()
+    for name in sorted((flops - visited) | set(plain)):
+        if not prefix or not name.startswith(prefix):
+            continue
+        clock = net_of.get((name, "CLK"))
+        if clock is not None and tied(clock):
+            spares.add(name)
+        else:
+            problems.append(f"spare flop {name} on a clock, net {clock or 'open'}")
+    plain = [name for name in plain if name not in spares]
+
+    left_out = len(flops - visited - spares)
     balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
     report.result("scan chains", not problems and not left_out and not plain and balanced,
                   f"{chains} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-                  f"{left_out} scan flops and {len(plain)} plain flops outside them"
+                  f"{left_out} scan flops and {len(plain)} plain flops outside them, "
+                  f"{len(spares)} spare flops left out"
                   + (f" ({problems[0]})" if problems else ""))
 
 

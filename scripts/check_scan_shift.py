@@ -93,6 +93,14 @@ class Chains:
         cell = self.master(instance)
         return bool(cell and cell["ff"] and "SI" in cell["pins"] and "SE" in cell["pins"])
 
+    def tied(self, net):
+        """Whether tie cells alone drive a net."""
+        if net is None or net in self.netlist.ports:
+            return False
+        drivers = [self.master(instance) for instance, pin in self.loads.get(net, [])
+                   if self.master(instance) and pin in cell_library.outputs(self.master(instance))]
+        return bool(drivers) and not any(cell_library.inputs(cell) for cell in drivers)
+
     def followers(self, net, inverted):
         """Scan inputs and output ports that a net reaches through buffers and inverters."""
         found, queue, seen = [], [(net, inverted)], set()
@@ -261,6 +269,7 @@ def main():
     parser.add_argument("--work", default="build/checks/scan_shift", help="build folder")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--pattern-bits", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
@@ -291,10 +300,25 @@ def main():
              if master in cells and cells[master]["ff"] is not None]
     left_out = [name for name in flops if name not in on_chains]
     lengths = [len(stages) for stages in traced]
+
+    # Spare flops: a spare name and a clock from tie cells only
+    spares, clocked = set(), []
+    for name in left_out:
+        if not args.spare_prefix or not name.startswith(args.spare_prefix):
+            continue
+        master, pins = netlist.instances[name]
+        clock = pins.get(cell_library.flop_clock_pin(cells[master]))
+        clock = netlist.resolve(clock) if clock else None
+        if chains.tied(clock):
+            spares.add(name)
+        else:
+            clocked.append(f"spare flop {name} on a clock, net {clock or 'open'}")
+    left_out = [name for name in left_out if name not in spares]
+
     print(f"chains     {args.chains} chains of {min(lengths)} to {max(lengths)} flops, "
-          f"{len(on_chains)} of {len(flops)} flops on them")
-    if problems:
-        return fail(problems[0])
+          f"{len(on_chains)} of {len(flops)} flops on them, {len(spares)} spare flops left out")
+    if problems or clocked:
+        return fail((problems + clocked)[0])
     if left_out:
         return fail(f"{len(left_out)} flops on no chain ({left_out[0]})")
 
@@ -345,7 +369,8 @@ def main():
           f"latency {min(latencies)} to {max(latencies)}, {inverting} chains inverting")
     if total:
         return fail(f"{total} mismatched bits at scan_out, {mismatches[worst]} on chain {worst}")
-    print(f"PASS  scan shift     {args.chains} chains, 0 mismatched bits of {args.chains * args.pattern_bits}")
+    print(f"PASS  scan shift     {args.chains} chains, 0 mismatched bits of {args.chains * args.pattern_bits}, "
+          f"{len(spares)} spare flops left out")
     return 0
 
 

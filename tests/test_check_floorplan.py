@@ -9,17 +9,18 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 GOOD = CASES / "floorplan_small.def"
+SPARES = CASES / "floorplan_spares.def"
 
 
-def run_check(def_file):
+def run_check(def_file, settings=CASES / "floorplan_small.tcl"):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), str(def_file),
-               "--settings", str(CASES / "floorplan_small.tcl"),
-               "--lef", str(CASES / "floorplan_small.lef"), "--chains"]
+               "--settings", str(settings), "--lef", str(CASES / "floorplan_small.lef"),
+               "--lef", str(CASES / "floorplan_spares.lef"), "--chains"]
     return subprocess.run(command, capture_output=True, text=True)
 
 
-def edited(tmp_path, old, new):
-    text = GOOD.read_text()
+def edited(tmp_path, old, new, base=GOOD):
+    text = base.read_text()
     assert old in text
     path = tmp_path / "edited.def"
     path.write_text(text.replace(old, new, 1))
@@ -64,6 +65,38 @@ def test_broken_chain_fails(tmp_path):
     result = run_check(bad)
     assert result.returncode == 1
     assert failed_checks(result) == ["scan"]
+
+
+def test_spare_flop_on_tie_passes():
+    result = run_check(SPARES)
+    assert result.returncode == 0, result.stdout
+    assert "0 scan flops and 0 plain flops outside them, 1 spare flops left out" in result.stdout
+
+
+def test_spare_flop_on_clock_fails(tmp_path):
+    bad = edited(tmp_path, "( spare_0_sdfhx1_0 CLK ) ", "", base=SPARES)
+    bad = edited(tmp_path, "( flop_1 CLK )", "( flop_1 CLK ) ( spare_0_sdfhx1_0 CLK )", base=bad)
+    result = run_check(bad)
+    assert result.returncode == 1
+    assert failed_checks(result) == ["scan"]
+    assert "spare flop spare_0_sdfhx1_0 on a clock, net clk" in result.stdout
+
+
+def test_unnamed_flop_on_tie_fails(tmp_path):
+    bad = tmp_path / "edited.def"
+    bad.write_text(SPARES.read_text().replace("spare_0_sdfhx1_0", "flop_2"))
+    result = run_check(bad)
+    assert result.returncode == 1
+    assert failed_checks(result) == ["scan"]
+    assert "1 scan flops and 0 plain flops outside them, 0 spare flops left out" in result.stdout
+
+
+def test_spare_prefix_from_settings(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "floorplan_small.tcl").read_text() + "set spare_prefix         eco_\n")
+    result = run_check(SPARES, settings)
+    assert result.returncode == 1
+    assert "1 scan flops and 0 plain flops outside them, 0 spare flops left out" in result.stdout
 
 
 def test_route_above_m7_fails(tmp_path):

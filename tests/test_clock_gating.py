@@ -49,6 +49,22 @@ def test_clock_through_logic_is_not_gated(tmp_path):
     assert "1 clocked from logic, such as flop_7 (and_0)" in result.stdout
 
 
+def test_tied_clock_is_not_gated(tmp_path):
+    # A spare flop clocked from its tie cell stays in the count as ungated
+    text = GOOD.read_text().replace(
+        " // Flops\n",
+        " wire spare_0_low;\n TIELOx1_ASAP7_75t_L spare_0_tielox1_0 (.L(spare_0_low));\n"
+        " SDFHx1_ASAP7_75t_L spare_0_sdfhx1_0 (.CLK(spare_0_low), .D(spare_0_low), .SE(spare_0_low),"
+        " .SI(spare_0_low));\n\n // Flops\n", 1)
+    bad = tmp_path / "edited.v"
+    bad.write_text(text)
+    result = run_check(bad)
+    assert result.returncode == 1
+    assert "11 in all, 9 behind 2 clock gates, 1 on the clock port" in result.stdout
+    assert "1 clocked from logic, such as spare_0_sdfhx1_0 (spare_0_tielox1_0)" in result.stdout
+    assert "FAIL  gated flops    81.82 %" in result.stdout
+
+
 def test_missing_netlist_fails(tmp_path):
     result = run_check(tmp_path / "absent.v")
     assert result.returncode == 1
