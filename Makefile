@@ -109,7 +109,8 @@ $(LAYOUT_DIR)/5_scan_swap.odb: $(STAMPS)/5_scan_swap.sha
 place: $(LAYOUT_DIR)/6_place.odb image floorplan-check
 
 $(STAMPS)/6_place.sha: $(LAYOUT_DIR)/5_scan_swap.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/tree_builder.tcl \
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_report.tcl \
+	  flow/floorplan_query.tcl flow/fanout_trees.tcl flow/tree_builder.tcl \
 	  $(SETTINGS) $(FUNC_SDC) $(LAYOUT_DIR)/5_scan_swap.odb)
 
 $(LAYOUT_DIR)/6_place.odb: $(STAMPS)/6_place.sha
@@ -146,7 +147,8 @@ LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOKS)
 cts: $(LAYOUT_DIR)/8_cts_repair.odb
 
 $(STAMPS)/7_cts.sha: $(LAYOUT_DIR)/6_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/tree_builder.tcl flow/scan_reorder.tcl flow/macro_clock_delay.tcl \
+	$(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/floorplan_query.tcl flow/tree_builder.tcl \
+	  flow/scan_reorder.tcl flow/macro_clock_delay.tcl \
 	  $(LOADER) $(LAYOUT_DIR)/6_place.odb)
 
 $(LAYOUT_DIR)/7_cts.odb: $(STAMPS)/7_cts.sha
@@ -204,7 +206,7 @@ $(LAYOUT_DIR)/11_eco.odb: $(STAMPS)/11_eco.sha
 final: $(LAYOUT_DIR)/final.odb
 
 $(STAMPS)/final.sha: $(LAYOUT_DIR)/11_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(LOADER) $(LAYOUT_DIR)/11_eco.odb)
+	$(call stamp,flow/finish.tcl flow/spare_report.tcl $(LOADER) $(LAYOUT_DIR)/11_eco.odb)
 
 $(LAYOUT_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run_layout,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
@@ -274,3 +276,4 @@ test:
 include ci.mk
 include scripts/checks.mk
 include handoff.mk
+include eco.mk
