@@ -15,13 +15,15 @@ set block [ord::get_db_block]
 # Checks on extracted wires
 # ---------------------------------------------------------------------
 # Setup and hold at SS and FF in the functional mode, hold in the shift
-# mode, and the slew and capacitance limits in both, all as constrained.
-# The extra SRAM hold margin of the earlier repairs covered estimated
-# wires, so it is not asked for here. scan_en is held by case analysis
-# in both modes, so its limits are read with the case lifted.
+# mode, and the capacitance limits in both, all as constrained. Slew is
+# held under eco_max_slew in both. The extra SRAM hold margin of the
+# earlier repairs covered estimated wires, so it is not asked for here.
+# scan_en is held by case analysis in both modes, so its limits are read
+# with the case lifted.
 proc read_mode {mode} {
   read_sdc constraints/sundance_scd_$mode.sdc
   set_propagated_clock [all_clocks]
+  set_max_transition $::eco_max_slew [current_design]
 }
 
 proc limit_drivers {} {
@@ -32,6 +34,9 @@ proc limit_drivers {} {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
       set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
+      # SRAM inputs have no slew limit of their own, so the routed
+      # margin is not laid on them
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
       set net [get_nets -of_objects $pin]
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         lappend drivers [get_full_name [get_property $driver instance]]
@@ -54,7 +59,7 @@ proc check_routed {label} {
     read_spef -corner ff $layout/11_eco.spef
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
-    if {$mode eq "func" && $setup < 0} { lappend misses "setup $mode [format %.1f $setup] ps" }
+    if {$mode eq "func" && $setup < $::eco_setup_floor} { lappend misses "setup $mode [format %.1f $setup] ps" }
     if {$hold < $::eco_hold_floor} { lappend misses "hold $mode [format %.1f $hold] ps" }
     unset_case_analysis [get_ports scan_en]
     set over [limit_drivers]
@@ -105,8 +110,8 @@ proc touched_nets {before} {
   lsort -unique $nets
 }
 
-# The next drive of the same function: buffers and inverters by their
-# ladders, other cells by name
+# The next drive of the same function: up the tree ladders for the
+# buffers and inverters on them, by name for other cells
 proc stronger {inst} {
   set cell [[$inst getMaster] getName]
   set ladder [expr {[string match INV* $cell] ? $::tree_inverters : $::tree_buffers}]
@@ -114,14 +119,14 @@ proc stronger {inst} {
     regsub {_ASAP7_75t_(L|SL)$} $cell {_ASAP7_75t_L} base
     set next [next_size $base $ladder]
     if {$next ne "" && [string match *_SL $cell]} { regsub {_L$} $next {_SL} next }
-    return $next
+    if {$next ne ""} { return $next }
   }
   if {![regexp {^(.*)x([0-9]+)f?_(ASAP7.*)$} $cell -> stem drive tail]} { return "" }
   set best ""
   set best_drive 99
   foreach lib [$::db getLibs] {
     foreach master [$lib getMasters] {
-      if {![regexp "^${stem}x(\\[0-9\\]+)f?_${tail}\\$" [$master getName] -> size]} continue
+      if {![regexp "^${stem}x(\[0-9\]+)f?_${tail}\$" [$master getName] -> size]} continue
       if {$size > $drive && $size < $best_drive} {
         set best [$master getName]
         set best_drive $size
@@ -153,10 +158,9 @@ while {($misses ne "" || ($eco_script ne "" && $rounds == 0)) && $rounds < $eco_
     if {$cell ne ""} { $inst swapMaster [$db findMaster $cell] }
   }
 
-  # Hold on the layout's own extraction, which is still loaded, and
-  # setup on global-route estimates for the nets that change
-  # Repair aims a picosecond over the floor, since it stops at its margin
-  # and the check below takes the floor as a strict bound
+  # Hold and setup on the layout's own extraction, which is still
+  # loaded. Repair aims a picosecond over each floor, since it stops at
+  # its margin and the check below takes the floor as a strict bound.
   set repair_margin [expr {$eco_hold_floor + 1}]
   if {[lsearch -glob $misses "hold func*"] >= 0} {
     repair_timing -hold -hold_margin $repair_margin {*}$hold_repair_options
@@ -166,10 +170,10 @@ while {($misses ne "" || ($eco_script ne "" && $rounds == 0)) && $rounds < $eco_
     repair_timing -hold -hold_margin $repair_margin {*}$hold_repair_options
     read_mode func
   }
-  estimate_parasitics -global_routing
   if {[lsearch -glob $misses "setup*"] >= 0} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin [expr {$eco_setup_floor + 1}]
   }
+  estimate_parasitics -global_routing
 
   global_connect
   detailed_placement
@@ -212,6 +216,12 @@ close $summary
 if {$rounds == 0} { puts "ECO: nothing left to repair" }
 
 write_db $layout/11_eco.odb
-if {$misses ne "" || $markers > 0} {
-  error "ECO left [llength $misses] misses and $markers router violations, see reports/eco_summary.txt"
+# Setup under the floor but not negative is left to sign-off
+set failed {}
+foreach miss $misses {
+  if {[string match "setup*" $miss] && [lindex $miss 2] >= 0} continue
+  lappend failed $miss
+}
+if {$failed ne "" || $markers > 0} {
+  error "ECO left [llength $failed] misses and $markers router violations, see reports/eco_summary.txt"
 }

@@ -244,6 +244,11 @@ set hold_margin       10
 # more clock uncertainty than the constraints give.
 set hold_uncertainty  8
 set sram_hold_extra   15
+# The first flop of a scan chain can lie far from its port once the
+# chains follow the clock leaves. Estimated wires credit that link with
+# hold delay that routing does not keep (39 ps estimated, 8 ps routed
+# on chain 15), so the chain heads are repaired with this much more.
+set scan_head_hold_extra 30
 
 # ---------------------------------------------------------------------
 # Routing
@@ -254,6 +259,15 @@ set eco_rounds        2
 # Repair before routing keeps only the hold margin on estimated wires,
 # and extraction takes up to 8 ps of it.
 set eco_hold_floor    5
+# Slew at standard-cell pins that the routed layout keeps on its own
+# extraction, 80 % of the 320 ps limit at SS. Repair before routing
+# holds the limit on estimated wires, which showed the wide nets of
+# the clamp's top bus at about half their routed slew.
+set eco_max_slew      256
+# Setup slack at SS that the routed layout keeps on its own extraction,
+# repaired on that extraction. Sign-off read 6.4 ps more than the flow
+# in Run 08, against a target of +20 ps.
+set eco_setup_floor   15
 
 # Plain fillers only: the decap cells carry M1 shapes that can break
 # spacing to wires once the design is routed.
