@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] $sram_clocks
 
+# Scan chain heads
+set scan_heads [get_cells -of_objects [get_fanout -from [get_ports scan_in*] -endpoints_only]]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $scan_head_hold_extra}] \
+  [get_pins -of_objects $scan_heads -filter "name == CLK"]
+
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
