@@ -66,15 +66,20 @@ slack-check:
 # ---------------------------------------------------------------------
 # Full sign-off: rebuild to GDS, the sign-off command and own checks
 # ---------------------------------------------------------------------
-SIGNOFF_OUT   ?= $(BUILD)/signoff/sundance_scd
+SIGNOFF_OUT     ?= $(BUILD)/signoff/sundance_scd
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/sundance_scd_eco
 # Parallel jobs and --record, for example
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS   ?=
 
+# The base and ECO A, each with its own configuration and own checks
 signoff:
-	$(MAKE) gds equiv handoff
+	$(MAKE) gds equiv handoff eco-equiv eco-handoff
 	signoff run signoff/sundance_scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
-	  status=$$?; $(MAKE) checks floorplan-routed; checks=$$?; \
-	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	  base=$$?; $(MAKE) checks floorplan-routed; base_checks=$$?; \
+	  signoff run signoff/sundance_scd_eco.toml -D build=$(BUILD) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); \
+	  eco=$$?; $(MAKE) eco-checks; eco_checks=$$?; \
+	  echo "base $$base, base checks $$base_checks, ECO $$eco, ECO checks $$eco_checks"; \
+	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ]
 
 # ---------------------------------------------------------------------
 # Floorplan targets on the routed layout (DR-9)

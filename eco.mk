@@ -96,3 +96,29 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py
 # ---------------------------------------------------------------------
 eco-equiv: $(ECO_LAYOUT)/final.odb
 	$(call run_equivalence_of,$(ECO_LAYOUT)/final.v,$(ECO_DIR)/equiv,$$(cat $(ECO_SRC)/synth_files.f),$(ECO_SYNTH)/stages)
+
+# ---------------------------------------------------------------------
+# Hand-off views and own checks of the changed layout
+# ---------------------------------------------------------------------
+# The base's rules serve, pointed at the ECO's folders. The changed
+# layout is made above and is not remade from the flow's stages there.
+ECO_MAKE := $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) STAMPS=$(ECO_DIR)/stamps \
+            -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
+
+.PHONY: eco-handoff eco-checks eco doc-spare-image
+
+eco: eco-cones eco-gds
+
+eco-handoff: eco-cones eco-gds
+	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff
+
+eco-checks: eco-cones
+	$(ECO_MAKE) checks floorplan-routed CHECKS_DIR=$(ECO_DIR)/checks CHECK_FILES=$(ECO_SRC)/sim_files.f \
+	  ACTIVITY_BENCH=$(ECO_SRC)/tb/sundance_scd_tb.sv ACTIVITY_CASES=$(ECO_SRC)/tests/cases
+
+# Drawing of the spare clusters and of ECO A's cells and nets
+doc-spare-image: $(ECO_LAYOUT)/final.odb
+	LAYOUT_DIR=$(ECO_LAYOUT) PICTURE_FILE=$(ECO_LAYOUT)/spares.mvg \
+	  $(LAYOUT_TOOL) -exit scripts/spare_picture.tcl > $(ECO_LAYOUT)/spare_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/spare_picture.log; exit 1; }
+	magick mvg:$(ECO_LAYOUT)/spares.mvg -resize 900x -colors 64 -strip doc/spares_eco.png

@@ -13,6 +13,12 @@ CHECK_DEF       ?= $(LAYOUT_DIR)/final.def
 CHECK_SPEF      ?= $(LAYOUT_DIR)/final.spef
 CHECK_NETLIST   ?= $(CHECKS_DIR)/layout.v
 
+# Sources of the four-state run and the bench of the load activity, the
+# base's unless a patched copy is named
+CHECK_FILES     ?= sim/sim_files.f
+ACTIVITY_BENCH  ?= tb/sundance_scd_tb.sv
+ACTIVITY_CASES  ?= tests/cases
+
 CLOCK_PERIOD_NS := 0.74
 SRAM_MODELS     := sim/fakeram7_256x256.sv sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 IDLE_ACTIVITY   ?= $(CHECKS_DIR)/activity/idle.vcd
@@ -52,7 +58,7 @@ check-slvt: $(CHECK_DEF)
 # Four-state runs of the RTL and the netlist
 # ---------------------------------------------------------------------
 check-control-x:
-	python3 scripts/check_control_x.py --simulator "$(SIM_CMD)" --files sim/sim_files.f \
+	python3 scripts/check_control_x.py --simulator "$(SIM_CMD)" --files $(CHECK_FILES) \
 	  --log $(CHECKS_DIR)/control_x/rtl.log
 
 check-control-x-netlist: $(CHECK_NETLIST)
@@ -69,10 +75,11 @@ $(IDLE_ACTIVITY): $(CHECK_NETLIST) tests/idle_tb.sv
 	  --top idle_tb --bench tests/idle_tb.sv $(addprefix --model ,$(SRAM_MODELS)) \
 	  --plusarg period_ns=$(CLOCK_PERIOD_NS) --dump $@ --expect "IDLE WINDOW"
 
-$(LOAD_ACTIVITY): $(CHECK_NETLIST) tb/sundance_scd_tb.sv tests/load_dump.sv
+$(LOAD_ACTIVITY): $(CHECK_NETLIST) $(ACTIVITY_BENCH) tests/load_dump.sv
 	python3 scripts/write_activity.py $(CHECK_NETLIST) --simulator "$(SIM_CMD)" \
-	  --top load_dump --bench tb/sundance_scd_tb.sv --bench tests/load_dump.sv \
+	  --top load_dump --bench $(ACTIVITY_BENCH) --bench tests/load_dump.sv \
 	  $(addprefix --model ,$(SRAM_MODELS)) --plusarg test=workload \
+	  $(if $(filter-out tests/cases,$(ACTIVITY_CASES)),--plusarg cases=$(ACTIVITY_CASES)) \
 	  --plusarg period_ns=$(CLOCK_PERIOD_NS) --dump $@ --expect "BENCH PASS"
 
 check-idle-power: $(IDLE_ACTIVITY) $(LOAD_ACTIVITY)
