@@ -227,6 +227,107 @@ longer cases and the unit runners also run there.
        gate by bank would change the netlist and is not done.
      - sign-off ``slack`` (hold at FF), hold cells by cause (Run 08)
      - passed
+   * - DR-18
+     - Spare plan, wire cost. A spare AND2 at the 95th-percentile
+       distance of 31 um, put into a net driven by an x1 gate, costs
+       about 100 ps at SS (gate, driver load and 62 um of wire), not the
+       20 ps that the plan gave for the wire alone.
+     - medium
+     - The rule is derived again from the library (about 100 ps at the
+       95th percentile, 60 ps at the mean), and a change on a path with
+       less slack takes its gate on a net off the critical path. ECO A
+       does so: a gate at each offset register's input missed setup by
+       10.9 ps on the trial base.
+     - ECO timing of the changed paths (Sundance-SCD Runs, Run 10)
+     - passed
+   * - DR-19
+     - ECO plan, control point search. Registers that hold their value
+       through their input would load the clear only in some random
+       words, so a net of the reset tree could pass the search first
+       and clear the offset in every cycle of the flag.
+     - medium
+     - The offset registers load at every edge of their clock, with no
+       hold path. The search is a finder only: the stage stops unless
+       the changed netlist equals the patched one on random words, and
+       the equivalence checker and the sign-off command prove it.
+     - ``make eco-cones``, ``make eco-equiv``, sign-off ``equiv`` and
+       ``rtl`` of the ECO configuration
+     - passed
+   * - DR-20
+     - ECO plan, polarity. Synthesis may store a register's complement.
+       A refresh register stored inverted gives the flag itself on QN,
+       and the AND would clear the offset of every strip that is not
+       refreshed.
+     - medium
+     - The script reads the base's register record and stops unless the
+       refresh register keeps its polarity. An offset bit stored
+       inverted would leave the search without a control point, and a
+       register whose polarity changed in the patched synthesis would
+       show in the cone comparison; both stop the stage.
+     - ECO stage, cone comparison
+     - passed
+   * - DR-21
+     - ECO plan, dont_touch. Reconnecting a spare that is kept from
+       repair, or one of its tie net's pins, stops the database with
+       ODB-0369, ODB-0370 or ODB-0372.
+     - medium
+     - The spare and its tie net are released for the edit and kept
+       again, as the specification states.
+     - ECO stage
+     - passed
+   * - DR-22
+     - Spare plan, checks. STA lists each spare flop's clock pin as
+       unclocked (40 per mode), and 40 scan flops lie outside the
+       chains, which failed the project's chain checks.
+     - medium
+     - The chain checks leave a flop out only where its name has the
+       spare prefix and its clock pin is on a tie net, and fail a
+       spare-named flop on a clock. The gating share counts the spare
+       flops as ungated.
+     - tests of the floorplan, scan shift and gating checks; sign-off
+       ``clocks`` and ``slack`` of both configurations (Run 09, Run 10)
+     - passed
+   * - DR-23
+     - Spare plan, later use of a spare flop. Its clock pin on a leaf
+       adds a sink to the tree, which a frozen comparison that keeps the
+       clock tree fails, and a leaf under a gate loads the bit only when
+       that group's enable is true.
+     - medium
+     - The specification asks for a leaf whose gate enable covers the
+       bit's load condition, or the ungated leaf driver, and states that
+       such a change cannot keep the clock tree in its frozen table.
+     - none yet; no change uses a spare flop
+     - open
+   * - DR-24
+     - Spare plan, figures. The band was 91.7 um high in section 12.2
+       and 91.2 um in 12.6, the channels 23.27 and 23.23 um against
+       about 23.1 um, and clusters placed at centroids can stand 83 um
+       apart, not at most 46 um.
+     - low
+     - The floorplan's figures are taken from the macro edges (band
+       91.2 um, channels 23.09 and 23.06 um). The grid is given as a
+       pitch, with the measured distances as the bound.
+     - spare report of the placed and routed base (Run 09)
+     - passed
+   * - DR-25
+     - ECO plan, control point depth. A net one level ahead of the
+       registers with three loads that move cannot reach 16 registers
+       at that level.
+     - low
+     - The control point is one level ahead of the nearest offset
+       register and more levels ahead of the others, as now stated.
+     - ECO stage report (Run 10)
+     - passed
+   * - DR-26
+     - ECO plan, timing. The rerouted nets also load their drivers'
+       other fanout: the refresh register's output gains about 31 um of
+       wire, which slows its other paths.
+     - low
+     - The stage reports every path through each rerouted net at SS
+       (setup) and FF (hold), and the ECO configuration times both modes
+       at every corner.
+     - ECO stage reports and sign-off ``slack`` (Run 10)
+     - passed
 
 2. Notes
 ========
@@ -250,6 +351,17 @@ tree by groups that exchange data. The idle power (about 1 pF switching
 with every gate off, against 10.5 pF of register clock pins), the IR
 drop under the tree buffers (3.6 mV at most) and the SRAM hold margin
 showed no fault.
+
+DR-18 to DR-26 come from the review of the spare-cell plan and of
+ECO A (specification sections 12.6 and 13), which worked seven cases
+through them with the library's delays and pin loads: the distance to
+the spares of each needed type, the timing of the patched path at SS
+and FF with the rerouted wire, utilization, routing and the grid,
+spares and scan, the frozen comparison, the soundness of the control
+point method, and the rule against the strip logic. The patched path's
+own timing (setup about 290 to 380 ps of margin at SS, hold at least
+45 ps at FF), the spare count and area (880 cells, 91 um2) and the
+stability of the refresh flag when the offset loads showed no fault.
 
 DR-11 and DR-12 were also checked once with a model checker, outside
 the landing checks. With ``advance`` formed from the registered stall

@@ -609,9 +609,9 @@ the following table.
 =========  ===================================================  ========  =========
 Row        Macros, west to east                                 Channels  Width
 =========  ===================================================  ========  =========
-North      ring banks 0 to 8, in facing pairs 0-1, 2-3, 4-5,     5         23.27 um
+North      ring banks 0 to 8, in facing pairs 0-1, 2-3, 4-5,     5         23.09 um
            6-7, with bank 8 facing the east edge
-South      line store 0 and 1 as a facing pair, then ring       5         23.23 um
+South      line store 0 and 1 as a facing pair, then ring       5         23.06 um
            banks 16 to 9 in facing pairs 16-15 to 10-9
 =========  ===================================================  ========  =========
 
@@ -620,7 +620,7 @@ channel, next to its pins. The ring order runs along the north row and
 back along the south row, so accumulator neighbors are in the same or
 the next channel, except banks 8 to 9 and 16 to 0, which cross the
 center band. The half-sum macro (R0) stands on the east line-store
-macro, with its pins toward the intake. The center band, 91.7 um high
+macro, with its pins toward the intake. The center band, 91.2 um high
 between the rows, holds the port registers and intake in the west, the
 ring control, edge buses and reduction in the middle, and the strip
 logic and results in the east.
@@ -828,3 +828,153 @@ into. The region search is
 still the main excess: the ring's 17 registered bank outputs are 4,352
 flops, and its 256-bit write data to all 17 banks takes about 2,400
 buffers in the layout (Sundance-SCD Runs, Run 07).
+
+12.6 Spare cells
+----------------
+
+Spare cells are placed in the base layers so that a small change of
+function can be made in metal alone. They stand in 40 clusters over the
+standard-cell area, which the flow's own script finds by query: the
+center band (414.72 x 91.2 um) and the ten macro channels of section
+12.2 (about 23.1 x 84.0 um each). The grid has a pitch of at most
+46 um, half the band height, which gives the band two rows of ten
+cells of 41.5 x 45.6 um and each channel two cells of about
+23.1 x 42.0 um. Each cluster stands at the centroid of the registers in
+its grid cell, or at the cell's center where the cell holds no register
+or the centroid falls in a macro's halo, so neighboring clusters can
+stand up to two cell widths apart.
+
+A change in this design is most often a new condition on a field: a
+field cleared, held or selected under a flag, a flag derived from two
+others, or one more state bit. Such a change needs two-input gates in
+both polarities, inverters to match polarities, a complex gate for a
+gated term, an exclusive OR for a compare, a 2:1 mux, a buffer for a
+drive or hold repair, and a scan flop. The library has no 2:1 mux cell,
+so an AO22 with a spare inverter on its select serves as one. The
+contents of a cluster are given in the following table.
+
+=============  ========  ======  ===============================================
+Cell           Cluster   Block   Use
+=============  ========  ======  ===============================================
+INVx2          3         120     polarity, mux select, inverter pairs
+BUFx2          2         80      drive or hold repair on a changed net
+NAND2x1        3         120     two-input functions, with the inverters
+NOR2x1         3         120     two-input functions, with the inverters
+AND2x2         2         80      a field or flag gated by a condition
+OR2x2          1         40      a flag set by a condition
+AOI21x1        1         40      gated term of a set or clear
+OAI21x1        1         40      gated term of a set or clear
+XOR2x1         1         40      compare or parity bit
+XNOR2x1        1         40      compare bit
+AO22x1         1         40      2:1 mux, with an inverter on the select
+SDFHx1         1         40      one more state bit
+TIEHIx1        1         40      constant 1 for a changed input
+TIELOx1        1         40      ties every spare input of the cluster
+Total          22        880     about 1% of the routed cells
+=============  ========  ======  ===============================================
+
+Every spare input, the flop's clock, data, scan input and scan enable
+included, is tied low by the cluster's tie cell, and every output is
+left open. The spare gates and their tie nets are kept from repair and
+sizing. The spare flops are not kept, because a kept flop stops the
+tree builder, and their tied clock keeps them off the clock tree; they
+are outside the scan chains. All spares carry the prefix ``spare_`` and
+the number of their cluster, and they are counted in the placed and
+routed cells, in the utilization and in the leakage. Together they take
+91 um2, so the utilization rises by less than 0.1 point.
+
+The distance from each register to the nearest cluster, along x plus
+y, is 17 um on average, 31 um at the 95th percentile and 55 um at most
+(Sundance-SCD Runs, Run 09). Cluster centers would bound it at 43.5 um
+in the band and 32.6 um in a channel, and the centroids move a few
+clusters toward their registers and away from registers at a cell's
+edge. A spare gate at the 95th percentile, put into a net driven by an
+x1 gate, adds about 60 um of M2 to M4 wire there and back and its own
+delay, about 100 ps at SS in all (about 60 ps at the mean distance).
+A change on a path with less slack than that takes its gate on a net
+off the critical path, and its run record gives the timing of every
+path through the nets it reroutes.
+
+The spare flops have no clock, so timing reports list their clock
+pins as unclocked, and the project's scan checks leave a flop out of
+the chain count only where its name has the spare prefix and its clock
+pin is on a tie net. A spare flop that a later change uses needs its
+clock pin moved by metal to a leaf net of the tree whose gate enable
+covers the new bit's load condition, or to the leaf driver of the
+ungated registers. Its skew is then not balanced, the clock tree gains
+a sink, so that change's frozen comparison cannot keep the clock tree,
+and the flop stays outside the scan chains unless a chain is opened
+and closed through it in metal.
+
+13. Engineering change A
+========================
+
+13.1 Rule
+---------
+
+Before the change, a strip with a reference carries the offset of
+section 7.2, whether or not its refresh flag is set. After the change,
+a strip whose refresh flag is set carries a budget offset of 0. A
+refreshed strip is coded intra and rate control gives it the intra
+budget, so an offset derived from its cost change would count the same
+scene change twice. A strip without a reference has its refresh flag
+set, so its offset stays 0 as before. The refresh flag and
+``refresh_pulse``, the strip intra and inter sums, the cost kept for
+the next frame (every strip keeps its own cost, refreshed or not), the
+region records, and the order and timing of all records are unchanged.
+
+13.2 Place in the pipeline
+--------------------------
+
+The refresh flag is registered in finishing step 4 of the strip logic,
+and the offset register is loaded in step 7 from the rounded and
+shifted product. The flag is thus stable for three steps before the
+offset is loaded, and the offset register takes it directly: its input
+is 0 when the strip has no reference or its refresh flag is set. No
+register, step or record beat is added.
+
+13.3 Change in metal
+--------------------
+
+The change is made on the routed database of the base (release 1.3
+base layers) by a script, with spare cells and metal only, as follows:
+
+1. The base netlist and the netlist synthesized from the patched RTL
+   are simulated with the same random words on every input, register
+   and macro output. Their next states differ at the 16 offset
+   registers and nowhere else.
+2. A search of the offset registers' fan-in, from the registers back,
+   holds each net at 0 and at 1 on those of its loads that reach no
+   other register, macro or port. The first net that gives 0 at all 16
+   registers, on four sets of random words, is the control point. The
+   offset registers load at every edge of the strip clock, with no hold
+   path, so the random state of the other registers does not hide the
+   clear. In the base the control point lies on the path that clears
+   the offset of a strip without a reference, one level ahead of the
+   nearest offset register and more levels ahead of the others, and
+   three of its five loads reach only the offset registers. The search
+   is only a finder. A wrong control point makes the comparison and the
+   proofs below fail, and the change is not kept.
+3. The nearest free spare AND2 takes the control net and the refresh
+   register's inverted output (its QN pin), and the three loads move to
+   its output. Where the control point is held at 1 instead, a spare
+   NAND2 and inverter of one cluster give the OR with the flag.
+   Synthesis may let a register store its complement, so the script
+   first reads the register record of the base's synthesis and stops
+   unless the refresh register keeps its own polarity. The spare and
+   its tie net are released from dont_touch for the edit and kept
+   again after it; the attribute is not part of the layout.
+4. Only the nets whose pins change are routed again: the control net,
+   the new net, the refresh register's output and the tie net of the
+   spare's cluster. No cell is added, removed or moved, the fill and the
+   clock tree stay as they are, and the power grid's layers (M8, M9 and
+   the vias below them) are not touched.
+
+The gate is off the offset's critical path, which runs from the strip
+information read select through the shifter and the clamp, so the
+change leaves that path as it was. The changed netlist is compared with
+the patched one on random words, proved equal to the patched RTL by the
+equivalence checker, and compared by the sign-off command with both the
+resynthesized patched netlist and the patched RTL. Its frozen check
+compares it with the base's routed layout. The timing of the changed
+path at SS and FF is given in Sundance-SCD Runs, Run 10.
