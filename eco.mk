@@ -105,7 +105,7 @@ eco-equiv: $(ECO_LAYOUT)/final.odb
 ECO_MAKE := $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) STAMPS=$(ECO_DIR)/stamps \
             -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
 
-.PHONY: eco-handoff eco-checks eco doc-spare-image
+.PHONY: eco-handoff eco-handoff-commit eco-checks eco doc-spare-image
 
 eco: eco-cones eco-gds
 
@@ -122,3 +122,7 @@ doc-spare-image: $(ECO_LAYOUT)/final.odb
 	  $(LAYOUT_TOOL) -exit scripts/spare_picture.tcl > $(ECO_LAYOUT)/spare_picture.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/spare_picture.log; exit 1; }
 	magick mvg:$(ECO_LAYOUT)/spares.mvg -resize 900x -colors 64 -strip doc/spares_eco.png
+
+# Views of the changed layout into views/, for the level above
+eco-handoff-commit: eco-handoff
+	$(ECO_MAKE) handoff-commit HANDOFF_DIR=$(ECO_DIR)/handoff

@@ -142,6 +142,15 @@ Bits   Field                                           Width
 23:0   strip intra sum                                 24
 =====  ==============================================  =====
 
+The budget offset depends on the hand-off. In release 1.3, the layout
+of engineering change A (Sundance-SCD Specification, section 13), the
+offset is 0 whenever the refresh flag is set, and otherwise it is the
+offset of Sundance-SCD Specification, section 7.2. In the base layout
+of release 1.3 and in releases 1.0 to 1.2, a strip with a reference
+carries the offset of section 7.2 whether or not its refresh flag is
+set. In both, a strip without a reference has its refresh flag set and
+an offset of 0.
+
 The second beat has the following layout.
 
 =====  ==============================================  =====

@@ -318,7 +318,8 @@ When frame f has a reference, strip s of frame f has::
   offset = clamp(q, -32768, 32767)
 
 with >> an arithmetic shift, so the product is rounded to nearest with
-halves rounded up. Without a reference the offset is 0.
+halves rounded up. Without a reference the offset is 0. Engineering
+change A (section 13) also gives a refreshed strip an offset of 0.
 
 7.3 Configuration in flight
 ---------------------------
