@@ -265,9 +265,10 @@ set eco_hold_floor    5
 # the clamp's top bus at about half their routed slew.
 set eco_max_slew      256
 # Setup slack at SS that the routed layout keeps on its own extraction,
-# repaired on that extraction. Sign-off read 6.4 ps more than the flow
-# in Run 08, against a target of +20 ps.
-set eco_setup_floor   15
+# repaired on that extraction. It is the +20 ps target itself, although
+# sign-off read 6.4 ps more than the flow in Run 08, since that offset
+# was seen once.
+set eco_setup_floor   20
 
 # Plain fillers only: the decap cells carry M1 shapes that can break
 # spacing to wires once the design is routed.
