@@ -64,6 +64,9 @@ $(ECO_DIR)/control.txt: $(LAYOUT_DIR)/final.odb $(ECO_DIR)/cone_diff.txt scripts
 # ---------------------------------------------------------------------
 # The change on the routed base
 # ---------------------------------------------------------------------
+# The hand-off and check runs below point the flow's own rules at the
+# ECO's folder, where these rules are left out.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 eco-layout: $(ECO_LAYOUT)/final.odb
 
 $(STAMPS)/eco_layout.sha: $(LAYOUT_DIR)/final.odb $(ECO_DIR)/control.txt FORCE
@@ -90,6 +93,7 @@ eco-gds: $(ECO_LAYOUT)/final.gds
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT)/final.def -rd gds_file=$@ \
 	  > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
+endif
 
 # ---------------------------------------------------------------------
 # Equivalence of the changed layout with the patched RTL

@@ -16,11 +16,12 @@ def   = "$build/eco/layout/final.def"
 gds   = "$build/eco/layout/final.gds"
 
 # The change is made in metal on the base's routed layout. The grid's
-# layers and the upper signal masks are held as in the base.
+# layers and M7 with the vias on both its sides are held as in the base;
+# the rerouted nets use M1 to M6.
 [frozen]
 start  = "$build/layout/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "ECO A uses spare cells of the base and reroutes only the nets whose pins change"
 
 [[goal]]
