@@ -3,13 +3,15 @@
 # =====================================================================
 
 # report_spares FILE writes the spare cells by type, their share of the
-# cells, and the distance from each register to the nearest cluster,
-# taken between cell origins along x plus y.
+# cells, the distance from each register to the nearest cluster, taken
+# between cell origins along x plus y, the spares in use (an output
+# connected) and the center of each cluster.
 proc report_spares {file} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set prefix $::spare_prefix
   set types  [dict create]
+  set used   {}
   set sums   [dict create]
   set cells  0
   set registers {}
@@ -21,6 +23,11 @@ proc report_spares {file} {
     lassign [$inst getLocation] x y
     if {[string match ${prefix}* $name]} {
       dict incr types [$master getName]
+      set in_use 0
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && ![string match TIE* [$master getName]]} { set in_use 1 }
+      }
+      if {$in_use} { lappend used "$name [$master getName]" }
       regexp "^${prefix}(\[0-9\]+)_" $name -> cluster
       if {![dict exists $sums $cluster]} { dict set sums $cluster {0 0 0} }
       lassign [dict get $sums $cluster] sum_x sum_y count
@@ -30,9 +37,12 @@ proc report_spares {file} {
     }
   }
   set centers {}
+  set places {}
   dict for {cluster sum} $sums {
     lassign $sum sum_x sum_y count
     lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend places [format "  %-4s %7.1f %7.1f" $cluster [expr {$sum_x / $count / double($dbu)}] \
+                      [expr {$sum_y / $count / double($dbu)}]]
   }
 
   set distances {}
@@ -62,5 +72,9 @@ proc report_spares {file} {
     puts $report [format "distance_p95_um   %.1f" [lindex $distances [expr {int(0.95 * ($count - 1))}] 0]]
     puts $report [format "distance_max_um   %.1f (%s)" {*}[lindex $distances end]]
   }
+  puts $report "spares_in_use     [llength $used]"
+  foreach item $used { puts $report "  $item" }
+  puts $report "clusters, center x and y in um"
+  foreach place $places { puts $report $place }
   close $report
 }
