@@ -16,15 +16,16 @@ leave on the east edge toward rate control. The function, ports and
 records are given in the specification and the interface description
 (Sundance-SCD Specification; Sundance-SCD Interface).
 
-The figures in this document come from the release layout, built at
-commit 231f2e1, which holds 87,571 cells besides taps, fillers and
-macros. The views and the figures marked as hand-off come from ``make
-handoff`` on that layout (the hand-off reports of the release layout,
-commit 231f2e1). The sign-off figures come from the whole sign-off run
-of the same commit (Sundance-SCD Runs, Run 08). That run built the
-layout and the hand-off from a clean checkout in one build folder, so
-the routed DEF, LEF and Liberty models that it checks are those of the
-hand-off.
+The figures in this document come from the release layout of release
+1.3, the layout of engineering change A (section 11), built at commit
+2f7c2d8. It holds 87,884 cells besides taps, fillers and macros, 880 of
+them spare cells. The views and the figures marked as hand-off come
+from ``make eco-handoff`` on that layout (the hand-off reports of the
+release layout, commit 2f7c2d8). The sign-off figures come from the
+whole sign-off run of the same commit with the ECO's configuration
+(Sundance-SCD Runs, Run 10). That run built the base, the ECO layout and
+the hand-off from a clean checkout in one build folder, so the routed
+DEF, LEF and Liberty models that it checks are those of the hand-off.
 
 2. Views
 ========
@@ -32,12 +33,14 @@ hand-off.
 2.1 Files
 ---------
 
-``make handoff`` writes every view from the routed database into
-``$(BUILD)/handoff/``. It depends on the routed database through a
-content stamp, so it is rebuilt whenever the layout, the view scripts,
-the layout settings or the constraints change. On the release layout
-it took about 42 s with eight threads once the layout existed. The
-views are listed in the following table.
+``make eco-handoff`` writes every view from the ECO's routed database
+into ``$(BUILD)/eco/handoff/``, with the rules of ``make handoff``, which
+writes the same views of the base into ``$(BUILD)/handoff/``. Each
+depends on its routed database through a content stamp, so it is
+rebuilt whenever the layout, the view scripts, the layout settings or
+the constraints change. On the release layout it took about 61 s with
+eight threads once the layout existed. The views are listed in the
+following table.
 
 ==========================================  ============  ==================================================
 File                                        Size          Content and origin
@@ -46,28 +49,29 @@ File                                        Size          Content and origin
                                                           copy of the flow's final GDS
 ``sundance_scd.lef``                        42 kB         abstract with the outline, 171 signal pins, the
                                                           supply pins on M8 and M9 and the obstructions
-``sundance_scd_func_{SS,TT,FF}.lib``        394-439 kB    timing model of the functional mode, one a corner
-``sundance_scd_scan_shift_{SS,TT,FF}.lib``  422-468 kB    timing model of the scan shift mode, one a corner
-``sundance_scd.v``                          13 MB         routed netlist without fillers and taps
-``sundance_scd_lvs.v``                      97 MB         routed netlist with VDD and VSS connections and
+``sundance_scd_func_{SS,TT,FF}.lib``        390-413 kB    timing model of the functional mode, one a corner
+``sundance_scd_scan_shift_{SS,TT,FF}.lib``  418-441 kB    timing model of the scan shift mode, one a corner
+``sundance_scd.v``                          12 MB         routed netlist without fillers and taps
+``sundance_scd_lvs.v``                      95 MB         routed netlist with VDD and VSS connections and
                                                           every tap and filler, for LVS above
-``sundance_scd_{SS,TT,FF}.spef``            162 MB each   extracted parasitics, one a corner
-``sundance_scd_{func,scan_shift}_*.sdc``    74-79 kB      constraints of each mode and corner as timed
+``sundance_scd_{SS,TT,FF}.spef``            161 MB each   extracted parasitics, one a corner
+``sundance_scd_{func,scan_shift}_*.sdc``    78-80 kB      constraints of each mode and corner as timed
 ``scan_en_window_{SS,FF}.txt``              2 kB each     timing window of ``scan_en`` at SS and FF
                                                           (section 8)
-``sundance_scd.odb``                        515 MB        routed database
-``sundance_scd.def``                        258 MB        routed database as DEF
+``sundance_scd.odb``                        504 MB        routed database
+``sundance_scd.def``                        252 MB        routed database as DEF
 ``sundance_scd.sha256``                     2 kB          checksums of all of the above
 ==========================================  ============  ==================================================
 
 The LEF and the six Liberty models are also committed under ``views/``
 so that the level above can use them without a build. ``make
-handoff-commit`` copies them there after a release build, and the
-sign-off run compares the committed files with the ones just built.
+eco-handoff-commit`` copies them there after a release build, and the
+sign-off run of the ECO's configuration compares the committed files
+with the ones just built.
 The LEF, Liberty, SDC and ``scan_en`` window files start with a banner
 that names the script that wrote them. Reports of each mode and corner
 (clock latency and skew, worst slack, and the setup and hold slack of
-every port) are written to ``$(BUILD)/handoff/reports/``, together with
+every port) are written to ``$(BUILD)/eco/handoff/reports/``, together with
 the constraints and the per-load table of each ``scan_en`` window.
 
 2.2 Timing models and parasitics
@@ -90,16 +94,17 @@ again. The clock tree delay is inside the models as
 held by case analysis in both models, so it has no arcs, and in the
 functional model ``scan_out`` has none either. ``pix_tdata[63:58]``
 have none in either model because the block never reads them. The
-clock-to-output of every output falls from SS through TT to FF. The
-late rising clock-to-output of three outputs at the smallest load and
-clock slew of their tables is given in the following table.
+clock-to-output of every output falls from SS through TT to FF. Each
+output has two rising clock-to-output tables, and the first entry
+(smallest clock slew and load) of the larger one is given for three
+outputs in the following table.
 
 ==========  ================  ==================  ================
 Corner      ``res_tvalid``    ``res_tdata[0]``    ``pix_tready``
 ==========  ================  ==================  ================
-SS          539.5 ps          496.4 ps            483.5 ps
-TT          412.2 ps          370.5 ps            363.5 ps
-FF          338.8 ps          297.1 ps            294.2 ps
+SS          562.4 ps          519.0 ps            499.7 ps
+TT          421.0 ps          390.8 ps            382.8 ps
+FF          341.1 ps          317.6 ps            314.6 ps
 ==========  ================  ==================  ================
 
 These figures hold the clock tree delay of section 5.
@@ -220,26 +225,27 @@ whole block. The insertion delay from the ``clk`` pin to the register
 clock pins, which the level above balances its clock against, is given
 for each corner and mode in the following table. It comes from the
 clock check of the sign-off run on its own extraction (Sundance-SCD
-Runs, Run 08), as the mean over all register clock pins without
-derates, the figure from which the port budgets count.
+Runs, Run 10), as the mean over all register clock pins without
+derates, the figure from which the port budgets count. The earliest and
+latest registers come from ``make clock-report`` on the same layout.
 
 ======  =====================  =====================  ===================================
 Corner  func                   scan_shift             Registers, earliest to latest
 ======  =====================  =====================  ===================================
-SS      325.1 ps               325.1 ps               306.5 to 445.0 ps
-TT      257.5 ps               257.5 ps               240.3 to 337.2 ps
-FF      219.3 ps               219.3 ps               203.4 to 276.6 ps
+SS      324.2 ps               324.2 ps               306.7 to 401.8 ps
+TT      257.6 ps               257.6 ps               238.0 to 306.6 ps
+FF      220.1 ps               220.1 ps               199.1 to 255.7 ps
 ======  =====================  =====================  ===================================
 
 Both modes share one tree, so their delays are equal. The hand-off
 timing models carry the same tree delays, so the level above balances
-its clock to them. The worst clock-pin slew is 44.4 ps at TT
+its clock to them. The worst clock-pin slew is 44.1 ps at TT
 (limit 60 ps), and the registers on port paths lie within
-9.2 ps of the mean at SS (limit 37 ps).
+12.3 ps of the mean at SS and 18.7 ps at FF (limit 37 ps).
 
 Some registers are clocked early or late on purpose. They are listed in
-the following table, with their arrival at SS from the same sign-off
-run.
+the following table, with their arrival at SS from the clock report of
+the release layout where it gives them.
 
 .. list-table::
    :header-rows: 1
@@ -251,33 +257,34 @@ run.
      - Reason
    * - Registers that launch into an SRAM input through at most six
        cells, among them those behind SRAM launch delay buffers
-     - 726
-     - 313.0 to 445.0 ps
+     - 757
+     - 308.0 to 401.8 ps
      - The SRAM inputs need 50 ps of hold. The tree builder and the
-       flow's SRAM launch delay (86 buffers) clock them later to buy
+       flow's SRAM launch delay (60 buffers) clock them later to buy
        that hold.
    * - Registers behind the pixel port gate and the two result gates
      - 190
-     - 323.2 to 334.3 ps (port data, queue entry and output registers)
+     - not given apart; the port registers lie within 12.3 ps of the
+       mean
      - Their gates take up to three buffers of clock delay, so that the
        gate's enable from a port meets its own clock edge; the delay is
        taken out where the registers end late.
    * - Registers behind the ring gate (bank control of all 17 banks and
        the SRAM clocks)
      - 367
-     - 306.5 to 336.0 ps, and 314.2 to 386.0 ps for the 166 of them
-       that launch into the SRAMs
+     - from 309.1 ps, among the earliest of the block
      - The gate's group spans the core, so the gate hangs one level
        above the taps to start its deeper tree earlier. Its earliest
        registers are the earliest of the block.
 
-The register skew of the sign-off report, 138.5 ps at SS, is the
+The register skew of the sign-off report, 95.4 ps at SS, is the
 difference between the latest register clock pin and the earliest. The
-latest is an SRAM launch register behind delay buffers, at 445.0 ps,
-and the earliest is ``u_search.u_ring.read_q[6]``, a register of the
-ring gate's group, at 306.5 ps. Without the SRAM launch registers the
-spread is 37.9 ps at SS, 37.6 ps at TT and 38.6 ps at FF, which is the
-tree's own balance.
+latest is an SRAM launch register behind delay buffers, at 401.8 ps in
+the clock report, and the earliest is ``u_decimate.column_q[0]`` at
+306.7 ps, with the ring gate's ``u_search.u_ring.read_q[4]`` next at
+309.1 ps. Without the SRAM launch registers the spread is 37.9 ps at
+SS, 37.0 ps at TT and 39.7 ps at FF, which is the tree's own balance.
+The 40 spare flops are not on the tree.
 
 The 163 clock gates are ICG cells whose test enable ``SE`` is driven
 by ``scan_en`` through a buffer tree with no inversion, which was
@@ -350,8 +357,9 @@ ordered list is cut into 16 equal parts. Once the clock tree is built,
 each chain is laid again so that it takes the flops of one clock leaf
 after another, with the same head, tail port and length. In the
 release layout 15 chains hold 1,421 flops and one holds 1,422 (the own
-scan shift check of Run 08). The order and the lengths change with
-every placement. The scan flops have only an inverted
+scan shift check of Run 10). The order and the lengths change with
+every placement. The 40 spare flops are on no chain, and their scan
+inputs and enables are tied low. The scan flops have only an inverted
 output, so each flop inverts the shifted value. In the RTL ``scan_out``
 is tied low.
 
@@ -370,27 +378,28 @@ for both edges of ``scan_en``, with setup against the early clock
 arrival at the load and hold against the late one. The report stops
 with an error when a net of the ``scan_en`` tree has no parasitics. The
 16 ``scan_out`` ports, which ``scan_en`` reaches through the output
-gates, are listed but left out of the window, and no report is written
+gates, are listed but left out of the window, as are the enables of the
+40 spare flops, which are tied low, and no report is written
 at TT. The figures of both reports are given in the following table, in
 ns from the clock edge at the port.
 
 ======  ==============  ================  ==============================
 Corner  Latest arrival  Earliest arrival  ``scan_en`` stable
 ======  ==============  ================  ==============================
-SS      0.780 ns        0.402 ns          from 0.521 to 0.144 ns before
-FF      0.439 ns        0.219 ns          from 0.273 to 0.046 ns before
+SS      0.768 ns        0.426 ns          from 0.524 to 0.165 ns before
+FF      0.431 ns        0.232 ns          from 0.269 to 0.053 ns before
 ======  ==============  ================  ==============================
 
 The latest arrival is at a scan flop and the earliest at a clock gate.
 Both ends of the window lie before the clock edge at the port, because
-the loads take their clock 0.16 to 0.44 ns after it at SS. A change of
+the loads take their clock 0.16 to 0.39 ns after it at SS. A change of
 ``scan_en`` must fall outside the window. At SS it is taken at an edge
-when it comes 0.521 ns or more before that edge, and only at the next
-edge when it comes less than 0.144 ns before it or later. The level
+when it comes 0.524 ns or more before that edge, and only at the next
+edge when it comes less than 0.165 ns before it or later. The level
 above adds its own delays to ``clk`` and ``scan_en`` and the margins
 that the report leaves out. The 10 ns shift period leaves ample room
 for this. At the 740 ps functional period the window at SS leaves
-0.363 ns for the change before those margins, and no mode of the
+0.381 ns for the change before those margins, and no mode of the
 constraints times such a switch.
 
 9. Port timing
@@ -402,7 +411,7 @@ registers (section 5). Every input is driven by a
 only the worst path of each check, so the slack of each port group
 comes from the per-port reports of the hand-off, on the layout's own
 extraction. The worst slack of each group in the functional mode, from
-the hand-off reports of the release layout, commit 231f2e1, is given in
+the hand-off reports of the release layout, commit 2f7c2d8, is given in
 the following table. Setup is taken at SS and hold at FF.
 
 .. list-table::
@@ -416,33 +425,33 @@ the following table. Setup is taken at SS and hold at FF.
    * - ``pix_tdata[57:0]``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``
      - input, 0 to 300 ps
      - west
-     - +186.7 ps
-     - +24.4 ps
+     - +139.9 ps
+     - +8.5 ps
    * - ``pix_tready``
      - output, 0 to 300 ps, 5 fF
      - west
-     - +185.1 ps
-     - +63.4 ps
+     - +178.4 ps
+     - +69.3 ps
    * - ``res_tready``
      - input, 0 to 370 ps
      - east
-     - +32.8 ps
-     - +40.2 ps
+     - +30.8 ps
+     - +53.4 ps
    * - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``refresh_pulse``
      - output, 0 to 370 ps, 10 fF
      - east
-     - +48.9 ps
-     - +45.7 ps
+     - +28.9 ps
+     - +36.9 ps
    * - ``rst_n``
      - input, 0 to 370 ps
      - west
-     - +120.9 ps
-     - +26.7 ps
+     - +141.0 ps
+     - +15.0 ps
    * - ``scan_in[15:0]``
      - input, 0 to 370 ps
      - west
-     - +86.5 ps
-     - +8.4 ps
+     - +52.5 ps
+     - +39.8 ps
    * - ``scan_en``, ``scan_out[15:0]``
      - not timed in func
      - west, east
@@ -450,42 +459,46 @@ the following table. Setup is taken at SS and hold at FF.
      - none
 
 In scan shift every port has a budget of 0 to 3 ns. The least setup
-slack there is +6,529.7 ps (``scan_out``, SS) and the least hold slack
-+8.4 ps (``scan_in``, FF). The east ports keep the smallest setup
+slack there is +6,580.5 ps (``scan_out``, SS) and the least hold slack
++8.5 ps (``pix_tdata``, FF). The pixel inputs have the least hold
+margin, because their registers take the clock of the pixel port
+gate, which passes three delay buffers, about 35 ps after the mean
+register from which the input budget counts. The east ports keep the smallest setup
 margins. Their budgets are the largest, and ``res_tready`` also drives
 the output register's hold select and the result queue in the same
 cycle. The result and pixel port gates take their clock later than
 their tap (section 5), so ``res_tready`` is no longer the block's worst
 path. The worst slack of the whole block in the hand-off reports is
-+20.9 ps setup at SS and +6.3 ps hold at FF.
++21.0 ps setup at SS and +6.2 ps hold at FF.
 
 The sign-off run times the same constraints on its own extraction
-(Sundance-SCD Runs, Run 08), and every slack check passed. Its worst
+(Sundance-SCD Runs, Run 10), and every slack check passed. Its worst
 slack of the whole block and of the output paths is given in the
 following table, with the corner and port where it occurs.
 
 ================  =================================  ==================================
 Check             Functional                         Scan shift
 ================  =================================  ==================================
-Setup, all paths  +27.3 ps at SS                     +6,567.6 ps at SS
-Hold, all paths   +5.1 ps at FF                      +5.1 ps at FF
-Output setup      +78.1 ps at SS, ``res_tdata[49]``  +6,567.6 ps at SS, ``scan_out[6]``
-Output hold       +66.4 ps at FF, ``res_tdata[39]``  +60.7 ps at FF, ``res_tdata[39]``
+Setup, all paths  +21.9 ps at SS                     +6,627.9 ps at SS
+Hold, all paths   +5.4 ps at FF                      +5.4 ps at FF
+Output setup      +64.1 ps at SS, ``res_tdata[53]``  +6,627.9 ps at SS, ``scan_out[6]``
+Output hold       +56.8 ps at FF, ``res_tdata[39]``  +51.0 ps at FF, ``res_tdata[39]``
 ================  =================================  ==================================
 
 At SS the worst setup path of the block runs from a window's offset
 register to a current-row register of the search. At TT and FF it
-starts at ``res_tready`` and ends at the enable of the result output
-register's clock gate (+114.1 and +151.4 ps), which has +35.4 ps at SS.
-The worst hold path at FF runs inside the strip logic, and the worst
-hold path from a port is a scan input at +5.5 ps (FF).
+starts at ``res_tready`` and ends at the enable of the result queue
+entry's clock gate (+106.7 and +144.8 ps). The worst hold path at FF is
+a scan link between two ring capture registers, and the pixel inputs
+have the least hold margin of the ports (+8.5 ps at FF in the hand-off
+reports).
 
 10. Power
 =========
 
 Power is given for the sustained run of the testbench
 (``test=workload``) at TT with extracted parasitics, from the sign-off
-run (Sundance-SCD Runs, Run 08). The SRAM Liberty views are typical
+run (Sundance-SCD Runs, Run 10). The SRAM Liberty views are typical
 only and abstract, so the specification adds an estimate for each
 macro: 4 mW for each of the 17 ``fakeram7_256x256``, 2 mW for each of
 the 2 ``fakeram_256x128`` and 1 mW for the ``fakeram7_128x64``, 73 mW
@@ -504,10 +517,10 @@ Standard cells                                 20.8 mW
 Total, estimate                                117.1 mW
 =============================================  ===========
 
-The standard cells divide into 5.10 mW of clock, 11.73 mW sequential
-and 3.95 mW combinational power. The Liberty part of the total,
-44.1 mW, divides into 34.5 mW internal, 6.8 mW switching and 2.78 mW
-leakage.
+The standard cells divide into 5.18 mW of clock, 11.70 mW sequential
+and 3.89 mW combinational power. The Liberty part of the total,
+44.1 mW, divides into 34.5 mW internal, 6.8 mW switching and 2.75 mW
+leakage, the spare cells' leakage included.
 The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
@@ -533,18 +546,70 @@ on each rail.
 =====  ===============  ==========================================
 Rail   Drop             Worst location
 =====  ===============  ==========================================
-VDD    1.37% (9.57 mV)  ``clkbuf_leaf_16__027481_``, (61.29, 95.31) um
-VSS    0.81% (5.70 mV)  ``clkbuf_leaf_1_clk_tap_242480``, (201.80, 84.24) um
+VDD    0.85% (5.97 mV)  ``clk_root42562``, (4.00, 125.01) um
+VSS    0.62% (4.33 mV)  ``clk_tap_042564``, (39.47, 131.22) um
 =====  ===============  ==========================================
 
 The drop of the level above, from its bumps to these straps, comes on
 top of these figures.
 
-11. Checks and open points
+11. Databases and spare cells
+=============================
+
+Release 1.3 has two routed databases built from one commit. They have
+the same cells in the same places, the same fill, the same clock tree
+and the same pins, and differ only in the wiring of four nets. Their
+function and folders are given in the following table.
+
+=================  ==============================================  ================================
+Database           Function                                        Files
+=================  ==============================================  ================================
+Base               release 1.2's: a refreshed strip with a         ``$(BUILD)/layout/final.*``
+                   reference carries the offset of specification
+                   section 7.2
+ECO A, hand-off    a refreshed strip carries an offset of 0        ``$(BUILD)/eco/layout/final.*``
+                   (Sundance-SCD Specification, section 13)
+=================  ==============================================  ================================
+
+The hand-off views in ``views/`` and those that ``make eco-handoff``
+writes into ``$(BUILD)/eco/handoff/`` come from ECO A's database. ``make
+handoff`` writes the same set of views of the base into
+``$(BUILD)/handoff/``, for comparison only.
+
+The base layers hold 40 clusters of spare cells (Sundance-SCD
+Specification, section 12.6). ECO A uses one AND2x2 of cluster 2, so
+39 clusters are complete and cluster 2 keeps one AND2x2 with the rest
+of its cells. A cluster holds three INVx2, two BUFx2, three NAND2x1,
+three NOR2x1, two AND2x2, one each of OR2x2, AOI21x1, OAI21x1, XOR2x1,
+XNOR2x1 and AO22x1, one SDFHx1 and its TIELOx1 and TIEHIx1. Every spare
+input is tied low by its cluster's TIELO, and the TIEHI is free. The
+clusters stand at the places given in the following table, as x
+positions from west to east of the centers of their cells, from the
+spare report of the ECO layout (``flow/spare_report.tcl``).
+
+===============================  ========  =============================================================
+Region                           Clusters  Centers, x in um at y in um
+===============================  ========  =============================================================
+Center band, south row           0 to 9    24.6, 62.3, 106.1, 141.6, 188.8, 231.1, 271.4, 303.3,
+                                           364.3, 406.3 at y = 108.0 to 117.7
+Center band, north row           10 to 19  21.6, 56.4, 112.5, 137.5, 201.7, 229.8, 270.9, 302.7,
+                                           366.2, 389.8 at y = 140.4 to 170.0
+North channels, lower and upper  20 to 29  45.4, 46.2, 135.1, 141.5, 224.3, 227.7, 314.5, 315.0,
+                                           397.0, 404.6 at y = 194.3 to 196.8 and 240.1 to 257.1
+South channels, lower and upper  30 to 39  30.3, 30.1, 101.8, 107.1, 191.3, 196.1, 281.3, 278.2,
+                                           370.8, 365.5 at y = 23.3 and 41.0 to 65.4
+===============================  ========  =============================================================
+
+The next change in metal can start from either database. A spare flop
+has no clock, and its use changes the clock tree (specification
+section 12.6).
+
+12. Checks and open points
 ==========================
 
 The whole sign-off run of the release commit passed every check that
-applies to the block (Sundance-SCD Runs, Run 08). The following was run
+applies to the block with the ECO's configuration, the frozen
+comparison with the base included (Sundance-SCD Runs, Run 10). The following was run
 on the views of the release layout. The LEF carries 76 VDD and 77 VSS
 straps on M9 and 90 VDD and 87 VSS shapes on M8 in its supply pins, as
 the abstract step also reports. The abstract step stops with an error when a supply net
@@ -554,7 +619,8 @@ load and clock slew of every table, the clock-to-output of every output
 falls from SS through TT to FF in the models of both modes. The
 committed LEF and Liberty files are equal byte for byte to those of the
 hand-off, and the sign-off comparison of committed and built views
-passed on these files in Run 08. The same comparison failed on a copy
+passed on these files in Run 10. The LEF is the same as release 1.2's,
+since the outline, pins and straps did not change. The same comparison failed on a copy
 of an earlier layout's views with one Liberty value raised by 5% and
 one M8 strap removed from the LEF. The scan chain lengths and the phase
 of ``scan_en`` at all 22,737 scan flops and 163 clock gates were traced

@@ -575,8 +575,8 @@ The outline is a 1.6:1 rectangle at 62% utilization, counting standard
 cells, taps and macros over the core area. The core is sized from the
 synthesized netlist for the routed cell area, with every flop counted
 as its scan twin. The figures below are those of the floorplan of the
-release 1.1 and 1.2 layouts (Sundance-SCD Runs, Runs 07 and 08), and
-the derivation is given in the following table.
+release 1.1, 1.2 and 1.3 layouts (Sundance-SCD Runs, Runs 07 to 10),
+and the derivation is given in the following table.
 
 ==================================================  ==============
 Item                                                Value
@@ -651,7 +651,7 @@ own, where the 128x64 macro faces the line-store macro below it, in
 release 1.0 as in 1.1, and the sign-off grid check passes with them.
 With the grid of 10.8 um and two columns of cuts, the VDD drop was
 2.49% against the 2.5% limit (Sundance-SCD Runs, Run 04). The drop of
-the release layout is given in Sundance-SCD Runs, Run 08.
+the release layout is given in Sundance-SCD Runs, Run 10.
 
 12.4 Clock distribution, clock gating and scan
 ----------------------------------------------
@@ -666,22 +666,22 @@ of the north and south channel centers (38.7, 120.0, 209.5, 298.6 and
 388.7 um). Each tap thus serves one channel of each macro row and the
 band between them. The nets of these levels are routed on M6 and M7 at
 double spacing. The levels are given in the following table, with the
-arrival at each cell's output on the routed layout of release 1.2,
-without derates (Sundance-SCD Runs, Run 08). Lengths are Manhattan
-distances to the loads.
+arrival at each cell's output on the routed layout of release 1.3,
+without derates (``make clock-report`` on the build of Sundance-SCD
+Runs, Run 09). Lengths are Manhattan distances to the loads.
 
 =========================  ========  ============  =====================  ==============  ==============
 Level                      Cell      Layers        Load                   Arrival, SS     Arrival, FF
 =========================  ========  ============  =====================  ==============  ==============
 Root, at the clk pin       BUFx24    M6, M7        center, 213 um         31.7 ps         18.4 ps
 Center driver              BUFx24    M6, M7        4 taps, 89 to 179 um   109.3 ps        76.2 ps
-Matching buffer            BUFx16f   M6, M7        middle tap             145.3 ps        97.9 ps
-Taps (5)                   BUFx24    M6, M7 above  tree builder's nets    173.6 to        115.2 to
-                                                                          197.6 ps        145.5 ps
-Ring gate delay            BUFx16f   M6, M7        ring gate              174.6 ps        118.0 ps
-Port gate delays (7)       BUFx6f    tree layers   port-enabled gates     218.1 to        158.0 to
-                                                                          268.2 ps        181.6 ps
-Other registers            SDFH      M4 to M7      -                      329.6 ps mean   220.6 ps mean
+Matching buffer            BUFx16f   M6, M7        middle tap             144.8 ps        98.0 ps
+Taps (5)                   BUFx24    M6, M7 above  tree builder's nets    182.1 to        118.3 to
+                                                                          203.0 ps        146.6 ps
+Ring gate delay            BUFx16f   M6, M7        ring gate              169.2 ps        114.1 ps
+Port gate delays (8)       BUFx6f    tree layers   port-enabled gates     218.6 to        153.6 to
+                                                                          273.8 ps        191.8 ps
+Other registers            SDFH      M4 to M7      -                      328.1 ps mean   221.0 ps mean
 =========================  ========  ============  =====================  ==============  ==============
 
 The last row excludes the SRAM launch registers described below. The
@@ -752,8 +752,9 @@ Each gate's enable is ``advance`` with the group's own busy condition,
 or the internal reset, so an empty pipe stops its clocks. Registers that
 load only on an event, such as the queue entries, the configuration and
 the output register, are gated by that event instead. The project's
-own check counts 99.92% of the flops behind a gate on the release
-layout (Sundance-SCD Runs, Run 08).
+own check counts 99.75% of the flops behind a gate on the release
+layout, where the 40 spare flops, whose clock is tied, count as ungated
+(Sundance-SCD Runs, Run 10).
 
 Scan uses 16 chains at 100 MHz. The flops are swapped for their scan
 twins after the floorplan and stitched by location after global
@@ -783,9 +784,9 @@ because they lie on the block's most critical control path.
 12.5 Size
 ---------
 
-The block places 82,751 standard cells and routes 87,571 with two
-intra lanes, against the 80,000 placed cells first planned (Sundance-SCD
-Runs, Run 08). Two lanes is the smallest count accepted, and three
+The block places 83,605 standard cells and routes 87,884 with two
+intra lanes, 880 of them spare cells, against the 80,000 placed cells
+first planned (Sundance-SCD Runs, Run 09). Two lanes is the smallest count accepted, and three
 lanes would add about 4,400 placed cells, so two lanes stays the count
 nearest 80,000. The size of each unit is given in the following table,
 from each unit synthesized alone with the block's settings

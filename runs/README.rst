@@ -11,7 +11,7 @@ gives the stage each run reached and its figures. Timing is at the SS
 corner (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the macros
 and the 22 ps setup uncertainty. Placed timing uses ideal clocks.
 Cells are standard cells without taps and macros, counted after
-placement and after routing. Run 01 stopped at placement, and the
+placement and after routing, with the 880 spare cells from Run 09 on. Run 01 stopped at placement, and the
 placed counts of Run 05 were not recorded. Utilization counts cells,
 taps and macros over the core.
 
@@ -172,3 +172,31 @@ taps and macros over the core.
      - 0
      - 414.72 x 259.20
      - 61.44
+   * - `09 release 1.3 base <09_spares.rst>`_
+     - 2f7c2d8
+     - whole sign-off
+     - 2
+     - 76,910
+     - 83,605
+     - 87,884
+     - +21.9
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.47
+   * - `10 release 1.3 ECO A <10_eco_a.rst>`_
+     - 2f7c2d8
+     - whole sign-off, metal-only ECO
+     - 2
+     - 77,750
+     - 83,605
+     - 87,884
+     - +21.9
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.47
