@@ -525,14 +525,14 @@ The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 While the block is idle after reset with no stream, its standard cells
-take 1.52 mW (7.38% of the 20.64 mW they take in the sustained run),
-of which 1.32 mW is clock power, and its macros 2.58 mW by their
+take 1.54 mW (7.48% of the 20.61 mW they take in the sustained run),
+of which 1.37 mW is clock power, and its macros 2.58 mW by their
 Liberty, without the per-macro estimates. These come from the
 project's own idle check (``make check-idle-power``), which ``make
 signoff`` ran on the release layout after the sign-off command, at TT
 on the layout's own extraction. It passed against its limit of 15% of
 the sustained run. Its own analysis of the sustained run divides the
-standard cells into 5.05 mW of clock, 11.64 mW sequential and 3.94 mW
+standard cells into 5.10 mW of clock, 11.63 mW sequential and 3.88 mW
 combinational power, and gives the macros 23.23 mW by their Liberty.
 With every clock gate closed, the root, the center driver, the taps,
 the nets down to the gates and the gates' clock pins still switch,

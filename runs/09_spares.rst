@@ -41,11 +41,12 @@ a factor of about four, and that the project's chain checks counted the
 40 spare flops as flops left out of the chains. The chain checks now
 leave a flop out only where its name has the spare prefix and its clock
 pin is on a tie net, and a spare-named flop on a clock fails them. The
-gating share counts the 40 spare flops as ungated. The sign-off
-command's timing audit takes a clock pin at a constant value as idle,
-so the spare flops' tied clocks are not reported as unclocked; the
-layout tool's own ``check_setup`` lists them as 40 unclocked register
-pins.
+gating share counts the 40 spare flops as ungated. The layout
+tool's own ``check_setup`` lists the spare flops' tied clock pins as 40
+unclocked register pins. The sign-off command's constrained check
+passed with "0 register clock pins have no clock" in both modes; its
+timing script, as read in its output folder, leaves out pins at a
+constant value.
 
 2. Worst slew at SS
 ===================
