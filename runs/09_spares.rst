@@ -145,37 +145,38 @@ tree and spread from ``make clock-report``, the buffers from ``make
 buffer-counts`` on the same layout, and the port slacks from the
 hand-off reports of ``make handoff`` on the base.
 
-============================================  ===================  ===================
-Figure                                        Release 1.2 (Run 08) Base 1.3 (Run 09)
-============================================  ===================  ===================
-Setup slack, func, SS                         +27.3 ps             +21.9 ps
-Setup slack, scan shift, SS                   +6,567.6 ps          +6,627.9 ps
-Hold slack, both modes, FF                    +5.1 ps              +5.4 ps
-Worst slew, SS                                275.6 ps             235.2 ps
-Worst capacitance, SS                         -                    9.1 of 23.0 fF
-``scan_in`` hold, FF, hand-off reports        +8.4 ps              +39.2 ps
-Clock tree cells, SRAM launch delay apart     1,182 and 86         1,167 and 60
-Mean register arrival, SS, TT, FF             325.1, 257.5,        324.2, 257.6,
-                                              219.3 ps             220.1 ps
-Register skew (sign-off)                      138.5 ps             95.4 ps
-Spread without SRAM launch registers,         37.9, 37.6,          37.9, 37.0,
-SS, TT, FF                                    38.6 ps              39.7 ps
-Port register skew against the mean           17.4 ps              18.7 ps
-Clock-pin slew, TT                            44.4 ps              44.1 ps
-Clock power, TT                               5.10 mW              5.18 mW
-Standard-cell power, TT                       20.8 mW              20.8 mW
-Total power, TT, estimate                     117.09 mW            117.08 mW
-Idle standard-cell power (own check)          7.38%                7.48%
-Idle clock power                              1.32 mW              1.37 mW
-Static IR drop, VDD and VSS (estimate)        1.37%, 0.81%         0.85%, 0.62%
-Placed cells (with 880 spares in 1.3)         82,751               83,605
-Routed cells (with 880 spares in 1.3)         87,571               87,884
-Hold cells: SRAM, functional, scan            1,713, 751, 388      1,589, 648, 319
-Buffers and inverters                         26,223               25,846 (200 spares)
-Utilization                                   61.44%               61.47%
-SLVT share                                    6.92%                3.66%
-Flops behind clock gates                      99.92%               99.75%
-============================================  ===================  ===================
+=========================================  ====================  ===================
+Figure                                     Release 1.2 (Run 08)  Base 1.3 (Run 09)
+=========================================  ====================  ===================
+Setup slack, func, SS                      +27.3 ps              +21.9 ps
+Setup slack, scan shift, SS                +6,567.6 ps           +6,627.9 ps
+Hold slack, both modes, FF                 +5.1 ps               +5.4 ps
+Worst slew, SS                             275.6 ps              235.2 ps
+``scan_in`` hold, FF, hand-off reports     +8.4 ps               +39.2 ps
+Clock tree cells, SRAM launch delay apart  1,182 and 86          1,167 and 60
+Mean register arrival, SS                  325.1 ps              324.2 ps
+Mean register arrival, TT                  257.5 ps              257.6 ps
+Mean register arrival, FF                  219.3 ps              220.1 ps
+Register skew (sign-off)                   138.5 ps              95.4 ps
+Spread without SRAM launch registers, SS   37.9 ps               37.9 ps
+Spread without SRAM launch registers, TT   37.6 ps               37.0 ps
+Spread without SRAM launch registers, FF   38.6 ps               39.7 ps
+Port register skew against the mean        17.4 ps               18.7 ps
+Clock-pin slew, TT                         44.4 ps               44.1 ps
+Clock power, TT                            5.10 mW               5.18 mW
+Standard-cell power, TT                    20.8 mW               20.8 mW
+Total power, TT, estimate                  117.09 mW             117.08 mW
+Idle standard-cell power (own check)       7.38%                 7.48%
+Idle clock power                           1.32 mW               1.37 mW
+Static IR drop, VDD and VSS (estimate)     1.37%, 0.81%          0.85%, 0.62%
+Placed cells (with 880 spares in 1.3)      82,751                83,605
+Routed cells (with 880 spares in 1.3)      87,571                87,884
+Hold cells: SRAM, functional, scan         1,713, 751, 388       1,589, 648, 319
+Buffers and inverters                      26,223                25,846 (200 spares)
+Utilization                                61.44%                61.47%
+SLVT share                                 6.92%                 3.66%
+Flops behind clock gates                   99.92%                99.75%
+=========================================  ====================  ===================
 
 Without the spares the base has 82,725 placed and 87,004 routed cells,
 fewer than release 1.2, and the placed and routed targets of release

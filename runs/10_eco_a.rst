@@ -216,21 +216,21 @@ utilization and outline are those of the base (Run 09). The figures
 that the change could move are given in the following table against
 the base and release 1.2.
 
-==========================================  ===========  ===========  ===========
-Figure                                      Release 1.2  Base 1.3     ECO A 1.3
-==========================================  ===========  ===========  ===========
-Setup slack, func, SS                       +27.3 ps     +21.9 ps     +21.9 ps
-Hold slack, both modes, FF                  +5.1 ps      +5.4 ps      +5.4 ps
-Worst slew, SS                              275.6 ps     235.2 ps     235.2 ps
-Clock power, TT                             5.10 mW      5.18 mW      5.18 mW
-Standard-cell power, TT                     20.8 mW      20.8 mW      20.8 mW
-Total power, TT, estimate                   117.09 mW    117.08 mW    117.08 mW
-Idle standard-cell power (own check)        7.38%        7.48%        7.48%
-Static IR drop, VDD (estimate)              1.37%        0.85%        0.85%
-Synthesized cells                           76,910       76,910       77,750
-Routed cells (spares included)              87,571       87,884       87,884
-Wire length                                 1,143,496 um 1,143,859 um 1,143,890 um
-==========================================  ===========  ===========  ===========
+====================================  ============  ============  ============
+Figure                                Release 1.2   Base 1.3      ECO A 1.3
+====================================  ============  ============  ============
+Setup slack, func, SS                 +27.3 ps      +21.9 ps      +21.9 ps
+Hold slack, both modes, FF            +5.1 ps       +5.4 ps       +5.4 ps
+Worst slew, SS                        275.6 ps      235.2 ps      235.2 ps
+Clock power, TT                       5.10 mW       5.18 mW       5.18 mW
+Standard-cell power, TT               20.8 mW       20.8 mW       20.8 mW
+Total power, TT, estimate             117.09 mW     117.08 mW     117.08 mW
+Idle standard-cell power (own check)  7.38%         7.48%         7.48%
+Static IR drop, VDD (estimate)        1.37%         0.85%         0.85%
+Synthesized cells                     76,910        76,910        77,750
+Routed cells (spares included)        87,571        87,884        87,884
+Wire length                           1,143,496 um  1,143,859 um  1,143,890 um
+====================================  ============  ============  ============
 
 The netlist synthesized from the patched RTL has 840 more cells than
 the base's; it serves only the equivalence checks, and the cause was
