@@ -205,6 +205,16 @@ markers:
    PASS  drc          3 of 3 items passed, 3879 s     (--seed 2)
    SIGNOFF PARTIAL sundance_scd_eco (not signed off): 1 passed; not run: ...
 
+The release bars ran on the same build with the ECO's configuration,
+with the figures recorded by the run above:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 504 s
+   PASS  routing      5 of 5 items passed, 4396 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sundance_scd_eco: 31 passed; not applicable: antenna, levels, faults
+
 
 7. Figures
 ==========
@@ -242,4 +252,4 @@ put to use.
 
 No metal fill is drawn, in the base or the ECO, so there is no fill to
 redo. The ECO's hand-off views were not used in timing at a level
-above. The base was not signed off with the release bars in this build.
+above. The base was not run with the release bars in this build.

@@ -18,8 +18,8 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 1.3 signed off by the whole run; the release bars are
-still to be run.** Sign-off is the machine's `signoff`
+**Status: release 1.3 signed off; the release bars passed on the ECO
+layout, and the base's release run is still to be done.** Sign-off is the machine's `signoff`
 command, and only its SIGNOFF PASS counts. Release 1.3 is the layout of
 engineering change A (a refreshed strip carries a budget offset of 0),
 made in metal on a base that holds 40 clusters of spare cells. One
@@ -28,8 +28,10 @@ build folder, built the base and the ECO and gave SIGNOFF PASS for both
 configurations, with every own check passing on both layouts
 ([runs/09](runs/09_spares.rst), [runs/10](runs/10_eco_a.rst)). The
 pending list [signoff/pending](signoff/pending) is empty.
-The release bars (`--release`) have not yet been run on this build for
-either configuration.
+The release bars (`--release`) on the same build gave `SIGNOFF PASS
+sundance_scd_eco: 31 passed; not applicable: antenna, levels, faults`
+for the ECO layout, which is the hand-off, with the record check
+passing 18 of 18. The base has not yet been run with them.
 
 ## Targets and results
 
@@ -124,8 +126,8 @@ sign-off command and of the project's own scripts on both layouts, in
 one run from a clean checkout (Runs 09 and 10).
 
 Open, none of which the sign-off command fails:
-- Neither configuration has been run with the release bars
-  (`--release`) on this build yet.
+- The base configuration has not been run with the release bars
+  (`--release`) on this build; the ECO's configuration has, and passed.
 - The register spread without the SRAM launch registers is 37.9 ps at
   SS, as in release 1.2, against 33.7 ps in release 1.1, a target of
   release 1.2 that was missed there and not worked on here.
@@ -192,9 +194,11 @@ records, documents, the tool notes and the lines of the spare report
 passed; not applicable: frozen, antenna, rebuilt, levels, record` for
 the base, and Run 10 `SIGNOFF PASS sundance_scd_eco: 30 passed; not
 applicable: antenna, levels, faults, record` for the ECO.
-The release bars have not yet been run on this build. The drc check on
-the ECO's GDS with two further draws of windows (`--seed 1` and `--seed
-2`) passed with 0 judged markers on the partial-run verdict line.
+The release bars on the same build gave `SIGNOFF PASS sundance_scd_eco:
+31 passed; not applicable: antenna, levels, faults` for the ECO. The drc
+check on the ECO's GDS with two further draws of windows (`--seed 1`
+and `--seed 2`, each with its own output folder) passed with 0 judged
+markers on the partial-run verdict line.
 
 Release 1.2 stays buildable from commit 231f2e1, which Run 08 signed
 off with `SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen,
