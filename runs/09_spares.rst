@@ -136,6 +136,24 @@ reset on RTL and netlist, 99.75% of the flops behind clock gates,
 3.66% SLVT cells, 7.48% idle power, and the floorplan targets on the
 routed layout.
 
+The release bars ran afterwards on the same build, in the clone of
+commit 2f7c2d8 that the run above had built, as ``signoff run
+signoff/sundance_scd.toml --release -j 14`` with an output folder of
+its own. It took 70 minutes and compared the figures that the run above
+had recorded:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 4094 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 107 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures line gives setup_slack_ns=0.021908, hold_slack_ns=0.005379,
+power_mw=117.08 and wire_length_um=1.1439e+06, the figures that the run
+above recorded in runs/signoff.csv to the digits printed.
+
 6. Figures
 ==========
 
@@ -211,8 +229,7 @@ more here against 6.4 ps in Run 08.
 8. Not run
 ==========
 
-The release bars (``--release``) were not run on the base in this
-build. The base's hand-off views were built for comparison and not
+The base's hand-off views were built for comparison and not
 committed. The 1.2 layout with only the slew fix was judged by a partial
 sign-off run of slack and electrical, and the 1.2 layout with only the
 scan head margin by the hand-off reports; neither went through a whole

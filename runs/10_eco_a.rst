@@ -252,4 +252,5 @@ put to use.
 
 No metal fill is drawn, in the base or the ECO, so there is no fill to
 redo. The ECO's hand-off views were not used in timing at a level
-above. The base was not run with the release bars in this build.
+above. The base's run with the release bars on the same build is in
+Run 09, section 5.

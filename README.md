@@ -18,8 +18,8 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 1.3 signed off; the release bars passed on the ECO
-layout, and the base's release run is still to be done.** Sign-off is the machine's `signoff`
+**Status: release 1.3 signed off, and the release bars passed on the
+base and on the ECO layout.** Sign-off is the machine's `signoff`
 command, and only its SIGNOFF PASS counts. Release 1.3 is the layout of
 engineering change A (a refreshed strip carries a budget offset of 0),
 made in metal on a base that holds 40 clusters of spare cells. One
@@ -30,8 +30,9 @@ configurations, with every own check passing on both layouts
 pending list [signoff/pending](signoff/pending) is empty.
 The release bars (`--release`) on the same build gave `SIGNOFF PASS
 sundance_scd_eco: 31 passed; not applicable: antenna, levels, faults`
-for the ECO layout, which is the hand-off, with the record check
-passing 18 of 18. The base has not yet been run with them.
+for the ECO layout, which is the hand-off, and `SIGNOFF PASS
+sundance_scd: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels` for the base, each with the record check passing 18 of 18.
 
 ## Targets and results
 
@@ -123,11 +124,10 @@ the routed layout, GDS, equivalence, engineering change A in metal
 with its own sign-off configuration, the hand-off views of the ECO
 layout with the `scan_en` timing window, and every check of the
 sign-off command and of the project's own scripts on both layouts, in
-one run from a clean checkout (Runs 09 and 10).
+one run from a clean checkout (Runs 09 and 10), and the release bars
+on both configurations on the same build.
 
 Open, none of which the sign-off command fails:
-- The base configuration has not been run with the release bars
-  (`--release`) on this build; the ECO's configuration has, and passed.
 - The register spread without the SRAM launch registers is 37.9 ps at
   SS, as in release 1.2, against 33.7 ps in release 1.1, a target of
   release 1.2 that was missed there and not worked on here.
@@ -195,7 +195,9 @@ passed; not applicable: frozen, antenna, rebuilt, levels, record` for
 the base, and Run 10 `SIGNOFF PASS sundance_scd_eco: 30 passed; not
 applicable: antenna, levels, faults, record` for the ECO.
 The release bars on the same build gave `SIGNOFF PASS sundance_scd_eco:
-31 passed; not applicable: antenna, levels, faults` for the ECO. The drc
+31 passed; not applicable: antenna, levels, faults` for the ECO and
+`SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels` for the base. The drc
 check on the ECO's GDS with two further draws of windows (`--seed 1`
 and `--seed 2`, each with its own output folder) passed with 0 judged
 markers on the partial-run verdict line.
