@@ -205,7 +205,7 @@ fewer than release 1.2, and the placed and routed targets of release
 7. Margins that shrank
 ======================
 
-Two port margins of release 1.2 shrank by more than a third in the
+Three port margins of release 1.2 shrank by more than a third in the
 hand-off reports:
 
 - The hold of the pixel inputs at FF fell from +24.4 to +7.9 ps
@@ -214,13 +214,32 @@ hand-off reports:
   arrives about 35 ps after the mean register that the input budget
   counts from. Hold repair pads the input to its margin and stops
   there, three buffers on this input.
-- The setup of the result outputs at SS fell from +48.9 to +30.6 ps
-  (``res_tdata[53]``), and that of ``rst_n`` at FF hold from +26.7 to
-  +14.4 ps. The register of ``res_tdata[53]`` stands in the middle of
-  the core, about 200 um from its pin, in both releases, and the output
-  valid register is on the leaf driver of the ungated registers, about
-  54 ps after the mean. The new placement gives these paths less margin;
-  they were not looked into further.
+- The setup of the result outputs at SS fell from +48.9 ps
+  (``res_tdata[49]``) to +30.6 ps (``res_tdata[53]``). On
+  ``res_tdata[53]``, from the register's clock pin to the port, the path
+  takes 272.4 ps against 236.7 ps in release 1.2: the register is now an
+  LVT ``SDFHx1`` whose output drives the port's ``INVx8`` directly, 16.3 fF
+  at 208.6 ps slew and 146.9 ps from clock to output, where release 1.2
+  had an SLVT ``SDFHx1`` driving a 2.3 fF inverter in 57.2 ps and two
+  more inverters to the port buffer. The launch clock arrives 4.1 ps
+  later and the reference register's capture clock 1.2 ps earlier. The
+  stage that chose the LVT register and the single inverter was not
+  traced. The repairs before routing aim at 5 ps of setup margin and
+  the routed repair at 21 ps, so a path with 30.6 ps is left as it is.
+- The hold of ``rst_n`` at FF fell from +26.7 to +14.4 ps. The reset
+  port register's clock arrives 7.5 ps later (241.8 against 234.3 ps):
+  its tap drives 15 loads and 52.3 fF against 13 and 42.6 fF, and its
+  input slew is 124.9 against 109.5 ps. The register is now an
+  ``SDFHx2`` (hold time 5.4 against 5.2 ps), and the hold padding is
+  four ``BUFx2`` (39.4 ps) where release 1.2 had three ``BUFx4``
+  (42.4 ps), so the data arrives 4.4 ps earlier. The reference register
+  of the input budget is clocked at the same time in both (201.3 and
+  201.4 ps).
+
+These paths were read from the hand-off database and SPEF of each
+release, timed with the hand-off constraints of the corner
+(``report_checks`` through the port, full clock path), in a scratch
+session that is not part of the flow.
 
 The setup slack of the block fell from +27.3 to +21.9 ps. The routed
 repair holds 20 ps on the flow's extraction, and sign-off read 0.9 ps

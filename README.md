@@ -135,10 +135,14 @@ Open, none of which the sign-off command fails:
   missed without the spares too (82,725 and 87,004).
 - The clock power is 5.18 mW against the 5.2 mW target, with 0.02 mW in
   hand.
-- Port margins shrank against release 1.2 in the hand-off reports: the
-  pixel inputs' hold at FF from +24.4 to +8.5 ps, the result outputs'
-  setup at SS from +48.9 to +28.9 ps and the hold of `rst_n` from
-  +26.7 to +15.0 ps ([runs/09](runs/09_spares.rst), section 7).
+- Port margins shrank against release 1.2 in the hand-off reports of
+  the ECO layout: the pixel inputs' hold at FF from +24.4 to +8.5 ps,
+  the result outputs' setup at SS from +48.9 to +28.9 ps and the hold
+  of `rst_n` from +26.7 to +15.0 ps. The paths of the base layout give
+  the causes ([runs/09](runs/09_spares.rst), section 7): the pixel port
+  gate's delayed clock; a slower output register driving the port
+  inverter directly, on a path that no repair reaches at 30 ps; a later
+  reset register clock with shorter hold padding. They are kept.
 - A spare flop has no clock; a change that uses one must put it on a
   leaf of the tree, which its frozen comparison cannot then keep
   (design review DR-23, open).
