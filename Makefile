@@ -12,8 +12,10 @@ SYNTH_DIR   := $(BUILD)/synth
 LAYOUT_DIR  := $(BUILD)/layout
 STAMPS      := $(BUILD)/stamps
 NETLIST     := $(SYNTH_DIR)/sundance_scd.v
-FUNC_SDC    := constraints/sundance_scd_func.sdc
+# The flow closes the 1.5 GHz grade; both grades are timed on its layout
+FUNC_SDC    := constraints/sundance_scd_1500_func.sdc
 SHIFT_SDC   := constraints/sundance_scd_scan_shift.sdc
+GRADE_SDCS  := constraints/sundance_scd_1500_func.sdc constraints/sundance_scd_func.sdc
 SETTINGS    := flow/settings.tcl
 
 include tools/tools.mk
@@ -137,7 +139,10 @@ floorplan-check: $(LAYOUT_DIR)/6_place.odb
 
 # Constraints and taps of the placed design, before routing
 early: $(LAYOUT_DIR)/6_place.odb
-	signoff run signoff/sundance_scd.toml --early $(LAYOUT_DIR)/6_place.def
+	signoff run signoff/sundance_scd_1500.toml --early $(LAYOUT_DIR)/6_place.def \
+	  --out $(BUILD)/signoff/early_1500
+	signoff run signoff/sundance_scd.toml --early $(LAYOUT_DIR)/6_place.def \
+	  --out $(BUILD)/signoff/early_1350
 
 # ---------------------------------------------------------------------
 # Clock tree and repair on it
@@ -276,4 +281,3 @@ test:
 include ci.mk
 include scripts/checks.mk
 include handoff.mk
-include eco.mk

@@ -46,7 +46,7 @@ test-long:
 	bash tb/run_verilator.sh $(BUILD)/tb_verilator
 	@for name in $(LONG_CASES); do \
 	  $(BUILD)/tb_verilator/obj/sundance_scd_tb +test=../../$(BUILD)/long/$$name \
-	    +period_ns=0.74 > $(BUILD)/long/$$name.log 2>&1; \
+	    +period_ns=0.666 > $(BUILD)/long/$$name.log 2>&1; \
 	  grep -q "^BENCH PASS" $(BUILD)/long/$$name.log \
 	    && ! grep -q "BENCH FAIL" $(BUILD)/long/$$name.log \
 	    && echo "PASS  $$name" || { echo "FAIL  $$name"; tail -n 20 $(BUILD)/long/$$name.log; exit 1; }; \
@@ -61,25 +61,27 @@ slack-check:
 	@cat $(LAYOUT_DIR)/reports/final_summary.txt
 	@awk '$$1 ~ /_wns_ps$$/ && $$2 < 0 { bad = 1 } END { exit bad }' \
 	  $(LAYOUT_DIR)/reports/final_summary.txt \
-	  || grep -q '^sundance_scd:slack' signoff/pending
+	  || grep -q '^sundance_scd_1500:slack' signoff/pending
 
 # ---------------------------------------------------------------------
 # Full sign-off: rebuild to GDS, the sign-off command and own checks
 # ---------------------------------------------------------------------
-SIGNOFF_OUT     ?= $(BUILD)/signoff/sundance_scd
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/sundance_scd_eco
+SIGNOFF_1500_OUT ?= $(BUILD)/signoff/sundance_scd_1500
+SIGNOFF_1350_OUT ?= $(BUILD)/signoff/sundance_scd
 # Parallel jobs and --record, for example
-SIGNOFF_FLAGS   ?=
+SIGNOFF_FLAGS    ?=
 
-# The base and ECO A, each with its own configuration and own checks
+# One layout, judged as the 1.5 GHz and as the 1.35 GHz grade. The
+# checks that depend on the clock run at each grade in a folder of
+# their own.
 signoff:
-	$(MAKE) gds equiv handoff eco-equiv eco-handoff
-	signoff run signoff/sundance_scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
-	  base=$$?; $(MAKE) checks floorplan-routed; base_checks=$$?; \
-	  signoff run signoff/sundance_scd_eco.toml -D build=$(BUILD) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); \
-	  eco=$$?; $(MAKE) eco-checks; eco_checks=$$?; \
-	  echo "base $$base, base checks $$base_checks, ECO $$eco, ECO checks $$eco_checks"; \
-	  [ $$base -eq 0 ] && [ $$base_checks -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_checks -eq 0 ]
+	$(MAKE) gds equiv handoff
+	signoff run signoff/sundance_scd_1500.toml -D build=$(BUILD) --out $(SIGNOFF_1500_OUT) $(SIGNOFF_FLAGS); \
+	  fast=$$?; $(MAKE) checks floorplan-routed GRADE=1500; fast_checks=$$?; \
+	  signoff run signoff/sundance_scd.toml -D build=$(BUILD) --out $(SIGNOFF_1350_OUT) $(SIGNOFF_FLAGS); \
+	  slow=$$?; $(MAKE) grade-checks GRADE=1350 CHECKS_DIR=$(BUILD)/checks_1350; slow_checks=$$?; \
+	  echo "1500: signoff $$fast, checks $$fast_checks; 1350: signoff $$slow, checks $$slow_checks"; \
+	  [ $$fast -eq 0 ] && [ $$fast_checks -eq 0 ] && [ $$slow -eq 0 ] && [ $$slow_checks -eq 0 ]
 
 # ---------------------------------------------------------------------
 # Floorplan targets on the routed layout (DR-9)

@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/sundance_scd_func.sdc"
+      "constraints/sundance_scd_1500_func.sdc"
     ]
   },
   "goal": {

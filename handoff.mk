@@ -5,11 +5,14 @@
 HANDOFF_DIR  := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func scan_shift
+# The 1.35 GHz grade keeps the view names of the earlier releases
+VIEW_GRADES  := 1500 1350
+view_name     = sundance_scd_$(if $(filter 1350,$(1)),,$(1)_)$(2)_$(3)
 VIEW_SCRIPTS := flow/extract.tcl flow/views.tcl flow/abstract.tcl flow/scan_en_window.tcl
 
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sundance_scd_$(corner).spef)
-HANDOFF_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-                  $(HANDOFF_DIR)/sundance_scd_$(mode)_$(corner).lib))
+HANDOFF_LIBS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                  $(HANDOFF_DIR)/$(call view_name,$(grade),$(mode),$(corner)).lib)))
 HANDOFF_LEF  := $(HANDOFF_DIR)/sundance_scd.lef
 HANDOFF_SCAN := $(foreach corner,SS FF,$(HANDOFF_DIR)/scan_en_window_$(corner).txt)
 HANDOFF_COPY := $(addprefix $(HANDOFF_DIR)/sundance_scd.,gds odb def v)
@@ -25,7 +28,7 @@ views: handoff
 # Stamp of the routed database and the view scripts
 # ---------------------------------------------------------------------
 $(STAMPS)/handoff.sha: $(LAYOUT_DIR)/final.odb FORCE
-	$(call stamp,$(VIEW_SCRIPTS) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb)
+	$(call stamp,$(VIEW_SCRIPTS) $(SETTINGS) $(GRADE_SDCS) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb)
 
 # ---------------------------------------------------------------------
 # Layout, netlist and database as routed
@@ -58,17 +61,17 @@ $(HANDOFF_DIR)/sundance_scd_%.spef: $(STAMPS)/handoff.sha
 	  $(call run_layout,flow/extract.tcl,$(HANDOFF_DIR)/logs/extract_$*.log)
 
 # ---------------------------------------------------------------------
-# Timing models and constraints, one session a mode and corner
+# Timing models and constraints, one session a grade, mode and corner
 # ---------------------------------------------------------------------
-# $(1) mode, $(2) corner
+# $(1) grade, $(2) mode, $(3) corner
 define view_rule
-$(HANDOFF_DIR)/sundance_scd_$(1)_$(2).lib $(HANDOFF_DIR)/sundance_scd_$(1)_$(2).sdc &: \
-    $(STAMPS)/handoff.sha $(HANDOFF_DIR)/sundance_scd_$(2).spef
-	HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
-	  $$(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/logs/views_$(1)_$(2).log)
+$(HANDOFF_DIR)/$(call view_name,$(1),$(2),$(3)).lib $(HANDOFF_DIR)/$(call view_name,$(1),$(2),$(3)).sdc &: \
+    $(STAMPS)/handoff.sha $(HANDOFF_DIR)/sundance_scd_$(3).spef
+	HANDOFF_DIR=$(HANDOFF_DIR) VIEW_GRADE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) \
+	  $$(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/logs/views_$(1)_$(2)_$(3).log)
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-  $(eval $(call view_rule,$(mode),$(corner)))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_rule,$(grade),$(mode),$(corner))))))
 
 # ---------------------------------------------------------------------
 # Timing window of scan_en, one session a corner

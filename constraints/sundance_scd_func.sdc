@@ -32,6 +32,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5  [all_outputs]
 set_load 10 [get_ports {res_tdata* res_tlast res_tvalid refresh_pulse}]
 
+# Output ports drive wires outside the block, so they keep the standard
+# cells' 320 ps slew limit at the pin.
+set_max_transition 320 [all_outputs]
+
 # ---------------------------------------------------------------------
 # Port budgets against the mean clock arrival
 # ---------------------------------------------------------------------

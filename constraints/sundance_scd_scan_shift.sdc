@@ -31,6 +31,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Output ports drive wires outside the block, so they keep the standard
+# cells' 320 ps slew limit at the pin.
+set_max_transition 320 [all_outputs]
+
 # ---------------------------------------------------------------------
 # Port budgets against the mean clock arrival
 # ---------------------------------------------------------------------

@@ -13,7 +13,7 @@ define_corners ss ff
 foreach lib $slow_libs { read_liberty -corner ss $lib }
 foreach lib $fast_libs { read_liberty -corner ff $lib }
 read_db $layout/$start.odb
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -29,7 +29,7 @@ foreach net $gate_nets {
 
 # Later clocks for the registers that launch into the SRAMs
 set ::clock_tree_built 1
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source flow/macro_clock_delay.tcl
 set launch_report [open $reports/cts_macro_launch.txt w]

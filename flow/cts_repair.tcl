@@ -10,7 +10,7 @@ source flow/corners.tcl
 # the constraints are read again over the estimated tree.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # SRAM hold margin
@@ -37,10 +37,10 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 # With scan_en high the port budgets and case values differ, so hold is
 # repaired once more under the shift constraints. The functional ones
 # are read back before anything else is judged.
-read_sdc constraints/sundance_scd_scan_shift.sdc
+read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------

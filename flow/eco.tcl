@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 # scan_en is held by case analysis in both modes, so its limits are read
 # with the case lifted.
 proc read_mode {mode} {
-  read_sdc constraints/sundance_scd_$mode.sdc
+  read_sdc [dict get $::mode_sdc $mode]
   set_propagated_clock [all_clocks]
   set_max_transition $::eco_max_slew [current_design]
 }

@@ -7,7 +7,7 @@ set start 11_eco
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------

@@ -12,7 +12,7 @@ foreach cell $sram_cells { read_lef $platform/lef/$cell.lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 
 # ---------------------------------------------------------------------
 # Core size

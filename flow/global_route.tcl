@@ -7,7 +7,7 @@ set start 8_cts_repair
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # SRAM hold margin

@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 
 foreach lib $slow_libs { read_liberty $lib }
 read_db $layout/5_scan_swap.odb
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 
 source $platform/setRC.tcl
 # The platform's clock wire estimate is far more resistive than the M5

@@ -26,7 +26,7 @@ read_spef $handoff/sundance_scd_$corner.spef
 # driver from the functional SDC and puts a zero input delay on scan_en.
 # Case analysis, derates, clock uncertainty and port budgets are left
 # out, so every time below counts from the clock edge at the port.
-set sdc constraints/sundance_scd_func.sdc
+set sdc $func_sdc
 set source [open $sdc]
 set text [read $source]
 close $source

@@ -6,6 +6,18 @@ set design   sundance_scd
 set platform /opt/orfs/flow/platforms/asap7
 
 # ---------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------
+# One layout serves both grades. The flow closes the 1.5 GHz grade,
+# whose functional clock is the shorter, and the 1.35 GHz grade is
+# timed on the same layout.
+set grade_sdc [dict create 1500 constraints/sundance_scd_1500_func.sdc \
+                           1350 constraints/sundance_scd_func.sdc]
+set func_sdc  [dict get $grade_sdc 1500]
+set shift_sdc constraints/sundance_scd_scan_shift.sdc
+set mode_sdc  [dict create func $func_sdc scan_shift $shift_sdc]
+
+# ---------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------
 set tech_lef   $platform/lef/asap7_tech_1x_201209.lef

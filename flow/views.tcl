@@ -7,7 +7,10 @@ set layout  $::env(LAYOUT_DIR)
 set handoff $::env(HANDOFF_DIR)
 set corner  $::env(VIEW_CORNER)
 set mode    $::env(VIEW_MODE)
+set grade   $::env(VIEW_GRADE)
+# The 1.35 GHz grade keeps the names of the earlier releases
 set name    sundance_scd_${mode}_$corner
+if {$grade ne "1350"} { set name sundance_scd_${grade}_${mode}_$corner }
 set reports $handoff/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
@@ -37,8 +40,7 @@ proc set_banner {path banner} {
 # ---------------------------------------------------------------------
 # Read without the driving cell, which the model would otherwise count
 # into every arc.
-set sdc [dict get {func constraints/sundance_scd_func.sdc
-                   scan_shift constraints/sundance_scd_scan_shift.sdc} $mode]
+set sdc [dict get [dict create func [dict get $grade_sdc $grade] scan_shift $shift_sdc] $mode]
 set source [open $sdc]
 set filtered [open $reports/${name}_model.sdc w]
 foreach line [split [read $source] \n] {

@@ -349,7 +349,19 @@ def case_narrow():
         luma[:64, 384:512] = checkerboard(64, 128, 16, phase=16 * number)
         luma[64:, :] = checkerboard(64, 512, 32, phase=32 * number)
         stream.frame(luma)
-    return stream.beats, "3 x 512x128", "all 0, all 255 and checkerboards, ties and saturation"
+
+    # A one-sample checkerboard of 30 and 250 decimates to 140, a level that
+    # frame 2 lacks, so frame 3 refreshes. Frame 4 keeps the checkerboard only
+    # in its left half, beside flat 140, so it matches frame 3 exactly at about
+    # half the cost. Its refresh stays clear and its offset saturates high,
+    # which it does only when taken from the cost that frame 3 kept.
+    fine = np.where(checkerboard(128, 512, 1) > 0, 250, 30).astype(np.uint8)
+    stream.frame(fine)
+    luma = np.full((128, 512), 140, dtype=np.uint8)
+    luma[:, :256] = fine[:, :256]
+    stream.frame(luma)
+    return (stream.beats, "5 x 512x128",
+            "all 0, all 255 and checkerboards, ties, saturation, cost kept through a refresh")
 
 
 def case_long_1920():
@@ -396,13 +408,17 @@ def case_ring_wrap():
     stream.frame(tall.frame(0))
     stream.frame(tall.frame(1))
 
-    # Binary noise between two flat frames saturates the strip intra sum
-    # and drives the cost delta past both clamps.
+    # Binary noise after a flat frame saturates the strip intra sum and drives
+    # the cost delta past the high clamp, and the next frame drives it past the
+    # low clamp. Strip 1 of that frame is textured, so it keeps refresh clear
+    # and carries the clamped offset, while the flat strip 0 refreshes.
     stream.packet(model.Config(width=1536, height=128, w_intra=1, w_inter=1, shift=9,
                                threshold=0, gain=1))
     stream.frame(np.full((128, 1536), 77, dtype=np.uint8))
     stream.frame((stream.rng.integers(0, 2, (128, 1536)) * 255).astype(np.uint8))
-    stream.frame(np.full((128, 1536), 180, dtype=np.uint8))
+    luma = np.full((128, 1536), 180, dtype=np.uint8)
+    luma[64:] = Scene(18, 1536, 128).frame(0)[64:]
+    stream.frame(luma)
 
     stream.packet(model.Config(width=512, height=128))
     stream.frame(Scene(17, 512, 128).frame(0))

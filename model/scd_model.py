@@ -513,8 +513,10 @@ class Segment:
             self.records.append((0, region_record(strip, region, valid, int(region_costs[region]),
                                                   int(sad[region]), int(dx[region]), int(dy[region]))))
 
+        # A refreshed strip is coded intra on the intra budget, so it
+        # carries no offset.
         refresh = refresh_flag(valid, intra_sum, inter_sum, config)
-        if valid:
+        if valid and not refresh:
             offset = budget_offset(intra_sum, reference.costs[strip], config.gain, config.shift)
         else:
             offset = 0

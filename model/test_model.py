@@ -360,6 +360,37 @@ def test_refresh_without_overflow():
     assert model.refresh_flag(1, 500, 0, config) == 0
     assert model.refresh_flag(0, 500, 0, config) == 1
 
+
+def test_refreshed_strip_has_no_offset():
+    # Frame 1 refreshes strip 0 (100 to 200) and turns strip 1 into a
+    # checkerboard of mean 100, which keeps an exact match. Frame 2 does the
+    # same to strip 0 at mean 200.
+    beats = packet(width=512, height=128, w_intra=1, w_inter=64, shift=2, threshold=0, gain=1)
+    grid = np.add.outer(np.arange(128), np.arange(512)) % 2 == 1
+    flat = np.full((128, 512), 100, dtype=np.uint8)
+    cut = flat.copy()
+    cut[:64] = 200
+    cut[64:] = np.where(grid[64:], 110, 90)
+    after = cut.copy()
+    after[:64] = np.where(grid[:64], 210, 190)
+    for luma in (flat, cut, after):
+        beats += luma_beats(luma)
+    strips = strip_records(model.run(beats, 6))
+    refresh = [(first >> 45) & 1 for first, _, _ in strips]
+    offset = [((first >> 24) + 0x8000) % 0x10000 - 0x8000 for first, _, _ in strips]
+    cost = [first & model.SUM_MAX for first, _, _ in strips]
+    assert refresh == [1, 1, 1, 0, 0, 0]
+
+    # the old rule would give strip 0 of frame 1 an offset
+    assert model.budget_offset(cost[2], cost[0], 1, 2) != 0
+    assert offset[2] == 0
+    assert offset[3] == model.budget_offset(cost[3], cost[1], 1, 2) != 0
+
+    # the refreshed strip still keeps its cost for the next frame
+    assert offset[4] == model.budget_offset(cost[4], cost[2], 1, 2)
+    assert offset[4] != model.budget_offset(cost[4], cost[0], 1, 2)
+    assert offset[5] == model.budget_offset(cost[5], cost[3], 1, 2)
+
 # =====================================================================
 # Records
 # =====================================================================

@@ -19,7 +19,10 @@ CHECK_FILES     ?= sim/sim_files.f
 ACTIVITY_BENCH  ?= tb/sundance_scd_tb.sv
 ACTIVITY_CASES  ?= tests/cases
 
-CLOCK_PERIOD_NS := 0.74
+# Grade of the clock-dependent checks: 1500 or 1350
+GRADE           ?= 1500
+CLOCK_PERIOD_NS := $(if $(filter 1350,$(GRADE)),0.74,0.666)
+GRADE_SDC       := $(if $(filter 1350,$(GRADE)),constraints/sundance_scd_func.sdc,constraints/sundance_scd_1500_func.sdc)
 SRAM_MODELS     := sim/fakeram7_256x256.sv sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 IDLE_ACTIVITY   ?= $(CHECKS_DIR)/activity/idle.vcd
 LOAD_ACTIVITY   ?= $(CHECKS_DIR)/activity/load.vcd
@@ -27,11 +30,14 @@ LOAD_ACTIVITY   ?= $(CHECKS_DIR)/activity/load.vcd
 CHECK_TESTS     := tests/test_scan_shift.py tests/test_control_x.py tests/test_clock_gating.py \
                    tests/test_vt_mix.py tests/test_idle_power.py tests/test_write_activity.py
 
-.PHONY: checks check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
+.PHONY: checks grade-checks check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
         check-idle-power check-activity test-checks
 
 checks: check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
-        check-idle-power
+        grade-checks
+
+# The checks that depend on the clock, run once for each grade
+grade-checks: check-idle-power
 
 # ---------------------------------------------------------------------
 # Netlist of the layout
@@ -84,7 +90,8 @@ $(LOAD_ACTIVITY): $(CHECK_NETLIST) $(ACTIVITY_BENCH) tests/load_dump.sv
 
 check-idle-power: $(IDLE_ACTIVITY) $(LOAD_ACTIVITY)
 	python3 scripts/check_idle_power.py $(CHECK_DEF) --idle $(IDLE_ACTIVITY) --load $(LOAD_ACTIVITY) \
-	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECKS_DIR)/idle_power
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(GRADE_SDC) \
+	  --work $(CHECKS_DIR)/idle_power
 
 # ---------------------------------------------------------------------
 # Tests of the scripts

@@ -23,7 +23,7 @@ foreach lib $slow_libs {
   }
 }
 read_db $layout/$start.odb
-read_sdc constraints/sundance_scd_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]

@@ -134,7 +134,7 @@ proc repeater_count {nets} {
 puts $report [format "%-10s %-12s %6s %9s %8s %8s %8s  %s" mode group nets repeaters \
                 "slew_ps" "limit_ps" "margin" "worst pin"]
 foreach mode {func scan_shift} {
-  read_sdc constraints/sundance_scd_$mode.sdc
+  read_sdc [dict get $::mode_sdc $mode]
   set_propagated_clock [all_clocks]
   if {$spef ne ""} {
     read_spef $spef

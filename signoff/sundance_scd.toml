@@ -48,8 +48,18 @@ module = "scd_search"
 text   = ["if (read_valid_q)"]
 reason = "read_valid_q and continue_q load the same prepared_valid_q at count 126, so a region that runs on into phase 0 always has a valid first step"
 
-# The committed hand-off views are those of ECO A's layout, which its
-# own configuration compares with the views built from it
+# Hand-off views of the 1.35 GHz grade, committed for the level above
+[[rebuilt]]
+committed = "views/sundance_scd.lef"
+built     = "$build/handoff/sundance_scd.lef"
+
+[[rebuilt]]
+committed = "views/sundance_scd_func_*.lib"
+built     = "$build/handoff/sundance_scd_func_*.lib"
+
+[[rebuilt]]
+committed = "views/sundance_scd_scan_shift_*.lib"
+built     = "$build/handoff/sundance_scd_scan_shift_*.lib"
 
 # Faults of this project, each caught by its own test
 [[fault]]

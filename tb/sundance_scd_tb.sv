@@ -79,6 +79,7 @@ module sundance_scd_tb;
   // Run settings and case files
   // ===================================================================
   string       test_name;
+  string       case_folder;
   string       gap_mode;
   string       ready_mode;
   string       in_path;
@@ -142,8 +143,8 @@ module sundance_scd_tb;
     int       strip_beats;
     logic [3:0] marker;
 
-    in_path  = {"tests/cases/", test_name, ".in"};
-    exp_path = {"tests/cases/", test_name, ".exp"};
+    in_path  = {case_folder, "/", test_name, ".in"};
+    exp_path = {case_folder, "/", test_name, ".exp"};
     require_file(in_path);
     require_file(exp_path);
     if (load_error != "")
@@ -229,6 +230,10 @@ module sundance_scd_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    if (case_folder == "")
+      reject("empty case folder");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -260,6 +265,7 @@ module sundance_scd_tb;
     end else begin
       $display("test %s: %0d stream lines, %0d result beats, %0d segment(s), gaps %s, ready %s, seed %0d, period %0.3f ns, reset %0d edges",
                test_name, stream_lines, record_beats, segments, gap_mode, ready_mode, seed, period_ns, power_on_edges);
+      $display("test %s: cases from %s", test_name, case_folder);
       if (reset_sweep > 0)
         $display("test %s: %0d resets of %0d edges, %0d to %0d unstalled cycles after the first strip end",
                  test_name, reset_sweep, MINIMUM_EDGES, 0, (reset_sweep - 1) * reset_stride);
@@ -526,6 +532,11 @@ module sundance_scd_tb;
         $display("  expected %s", describe(expected[64], expected[63:0]));
         $display("  received %s", describe(res_tlast, res_tdata));
         report_error($sformatf("result mismatch at line %0d of %s", record_index + 1, exp_path));
+      end else if (res_tdata[63:62] == 2'b10 && res_tdata[45] && res_tdata[39:24] != 16'd0) begin
+        // A refreshed strip carries no budget offset. The expected file
+        // agrees with this beat, so it was written by an older model.
+        report_error($sformatf("refreshed strip with a budget offset at line %0d of %s: %s",
+                               record_index + 1, exp_path, describe(res_tlast, res_tdata)));
       end
       record_index++;
     end

@@ -1,48 +1,22 @@
 # =====================================================================
-# sundance_scd_eco.toml : sign-off configuration of ECO A
+# sundance_scd_1500.toml : sign-off of the 1.5 GHz grade
 # =====================================================================
-include = "signoff/sundance_scd.limits.toml"
-name    = "sundance_scd_eco"
-design  = "$build/eco/src/design.json"
+include = "signoff/sundance_scd_1500.limits.toml"
+design  = "design.json"
 
 # The build folder, for a run on another build: -D build=FOLDER
 [vars]
 build = "build"
 
-# The patched sources and their synthesis, and the changed layout
 [files]
-synth = "$build/eco/synth/sundance_scd.v"
-def   = "$build/eco/layout/final.def"
-gds   = "$build/eco/layout/final.gds"
-
-# The change is made in metal on the base's routed layout. The grid's
-# layers and M7 with the vias on both its sides are held as in the base;
-# the rerouted nets use M1 to M6.
-[frozen]
-start  = "$build/layout/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "ECO A uses spare cells of the base and reroutes only the nets whose pins change"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "$build/synth/sundance_scd.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/sundance_scd_func.sdc"]
+sdc  = ["constraints/sundance_scd_1500_func.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -74,14 +48,17 @@ module = "scd_search"
 text   = ["if (read_valid_q)"]
 reason = "read_valid_q and continue_q load the same prepared_valid_q at count 126, so a region that runs on into phase 0 always has a valid first step"
 
-# Hand-off views of the ECO layout, committed for the level above
+# Hand-off views of the 1.5 GHz grade, committed for the level above
 [[rebuilt]]
 committed = "views/sundance_scd.lef"
-built     = "$build/eco/handoff/sundance_scd.lef"
+built     = "$build/handoff/sundance_scd.lef"
 
 [[rebuilt]]
-committed = "views/sundance_scd_*.lib"
-built     = "$build/eco/handoff/sundance_scd_*.lib"
+committed = "views/sundance_scd_1500_*.lib"
+built     = "$build/handoff/sundance_scd_1500_*.lib"
+
+# The faults of this project are planted by the 1.35 GHz configuration,
+# which runs the same design and bench
 
 # Inputs that the function never reads
 [[allow]]
