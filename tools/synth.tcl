@@ -75,7 +75,7 @@ set_reset_inputs [expr {$top eq "sundance_scd" ? "rst_n" : "rst"}]
 # ---------------------------------------------------------------------
 # Constraints and build
 # ---------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff constraints/sundance_scd_func.sdc
+read_sdc -read_dir /opt/signoff constraints/sundance_scd_1500_func.sdc
 
 # Clock gates stay as instantiated, also one whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
