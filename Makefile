@@ -20,6 +20,14 @@ SETTINGS    := flow/settings.tcl
 
 include tools/tools.mk
 
+# SRAM views of the layout stages, with a slew limit on their inputs
+# that keeps the routed pins inside the views' 227 ps tables
+SRAM_SLEW_PS := 200
+SRAM_VIEWS   := $(foreach cell,fakeram7_256x256 fakeram_256x128 fakeram7_128x64, \
+                  /opt/orfs/flow/platforms/asap7/lib/NLDM/$(cell).lib)
+export SRAM_LIB_DIR := $(abspath $(BUILD))/sram_libs
+SRAM_LIBS    := $(addprefix $(SRAM_LIB_DIR)/,$(notdir $(SRAM_VIEWS)))
+
 RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_LIST)))
 
 .DELETE_ON_ERROR:
@@ -69,12 +77,18 @@ unit-sizes: $(foreach unit,$(UNITS),$(UNIT_DIR)/$(unit)/results.txt) $(NETLIST)
 $(UNIT_DIR)/%/results.txt: $(STAMPS)/synth.sha
 	$(call run_unit_synthesis,$(FILE_LIST),$*,$(if $(filter scd_intra,$*),$(UNIT_LANES)),$(UNIT_DIR)/$*)
 
+$(STAMPS)/sram_libs.sha: FORCE
+	$(call stamp,flow/sram_liberty.py $(SRAM_VIEWS),SRAM_SLEW_PS=$(SRAM_SLEW_PS))
+
+$(SRAM_LIBS) &: $(STAMPS)/sram_libs.sha
+	python3 flow/sram_liberty.py $(SRAM_VIEWS) --limit-ps $(SRAM_SLEW_PS) --out $(SRAM_LIB_DIR)
+
 # ---------------------------------------------------------------------
 # Floorplan: die, macros, pins, power grid, scan flops
 # ---------------------------------------------------------------------
 floorplan: $(LAYOUT_DIR)/5_scan_swap.odb
 
-$(STAMPS)/1_floorplan.sha: $(NETLIST) FORCE
+$(STAMPS)/1_floorplan.sha: $(NETLIST) $(SRAM_LIBS) FORCE
 	$(call stamp,flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) $(NETLIST))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha
@@ -111,9 +125,9 @@ $(LAYOUT_DIR)/5_scan_swap.odb: $(STAMPS)/5_scan_swap.sha
 place: $(LAYOUT_DIR)/6_place.odb image floorplan-check
 
 $(STAMPS)/6_place.sha: $(LAYOUT_DIR)/5_scan_swap.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_report.tcl \
+	$(call stamp,flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_report.tcl \
 	  flow/floorplan_query.tcl flow/fanout_trees.tcl flow/tree_builder.tcl \
-	  $(SETTINGS) $(FUNC_SDC) $(LAYOUT_DIR)/5_scan_swap.odb)
+	  $(SETTINGS) $(FUNC_SDC) $(SRAM_LIBS) $(LAYOUT_DIR)/5_scan_swap.odb)
 
 $(LAYOUT_DIR)/6_place.odb: $(STAMPS)/6_place.sha
 	$(call run_layout,flow/place.tcl,$(LAYOUT_DIR)/6_place.log)
@@ -147,7 +161,7 @@ early: $(LAYOUT_DIR)/6_place.odb
 # ---------------------------------------------------------------------
 # Clock tree and repair on it
 # ---------------------------------------------------------------------
-LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOKS)
+LOADER := flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(SRAM_LIBS) $(LAYOUT_HOOKS)
 
 cts: $(LAYOUT_DIR)/8_cts_repair.odb
 
@@ -160,7 +174,7 @@ $(LAYOUT_DIR)/7_cts.odb: $(STAMPS)/7_cts.sha
 	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/7_cts.log)
 
 $(STAMPS)/8_cts_repair.sha: $(LAYOUT_DIR)/7_cts.odb FORCE
-	$(call stamp,flow/cts_repair.tcl $(LOADER) $(SHIFT_SDC) $(LAYOUT_DIR)/7_cts.odb)
+	$(call stamp,flow/cts_repair.tcl flow/vt_swap.tcl $(LOADER) $(SHIFT_SDC) $(LAYOUT_DIR)/7_cts.odb)
 
 $(LAYOUT_DIR)/8_cts_repair.odb: $(STAMPS)/8_cts_repair.sha
 	$(call run_layout,flow/cts_repair.tcl,$(LAYOUT_DIR)/8_cts_repair.log)
@@ -175,7 +189,7 @@ route: $(LAYOUT_DIR)/10_droute.odb
 	  || { echo "route: the router left violations, see reports/route_drc.rpt"; exit 1; }
 
 $(STAMPS)/9_groute.sha: $(LAYOUT_DIR)/8_cts_repair.odb FORCE
-	$(call stamp,flow/global_route.tcl $(LOADER) $(LAYOUT_DIR)/8_cts_repair.odb)
+	$(call stamp,flow/global_route.tcl flow/vt_swap.tcl $(LOADER) $(LAYOUT_DIR)/8_cts_repair.odb)
 
 $(LAYOUT_DIR)/9_groute.odb: $(STAMPS)/9_groute.sha
 	$(call run_layout,flow/global_route.tcl,$(LAYOUT_DIR)/9_groute.log)

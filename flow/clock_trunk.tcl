@@ -83,8 +83,11 @@ foreach term [load_terms $clock_net] {
   set inst [$term getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set group [load_terms [[$inst findITerm GCLK] getNet]]
-    lassign [centroid $group] x y
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    # Port gates are held by their port (flow/port_cells.tcl)
+    if {![$inst isFixed]} {
+      lassign [centroid $group] x y
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
     lappend gates $inst
     if {[span $group] > $clock_wide_span} { lappend wide_gates [$inst getName] }
     if {[port_fed [$inst findITerm ENA] $clock_port_levels]} { lappend port_gates [$inst getName] }

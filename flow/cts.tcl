@@ -6,6 +6,16 @@ source flow/settings.tcl
 set start 6_place
 source flow/corners.tcl
 
+# The port cells are kept from resizing, which also bars connecting
+# their clock and scan pins, so they are released for this stage.
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
+
 # ---------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------
@@ -65,4 +75,5 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
 }
 close $macro_report
 
+foreach inst $kept_cells { $inst setDoNotTouch 1 }
 write_db  $layout/7_cts.odb

@@ -26,6 +26,8 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + $scan_head_hold_extra}] \
 # Electrical and setup repair at SS
 # ---------------------------------------------------------------------
 repair_design
+source flow/vt_swap.tcl
+swap_failing_paths $setup_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # ---------------------------------------------------------------------

@@ -34,9 +34,6 @@ proc limit_drivers {} {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
       set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
-      # SRAM inputs have no slew limit of their own, so the routed
-      # margin is not laid on them
-      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
       set net [get_nets -of_objects $pin]
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         lappend drivers [get_full_name [get_property $driver instance]]

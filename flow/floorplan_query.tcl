@@ -55,3 +55,43 @@ if {[llength $north_channels] != [llength $south_channels]} {
 set band_y0 [tcl::mathfunc::max {*}[lmap macro $south_macros {lindex $macro 3}]]
 set band_y1 [tcl::mathfunc::min {*}[lmap macro $north_macros {lindex $macro 1}]]
 set band_y  [expr {($band_y0 + $band_y1) / 2}]
+
+# ---------------------------------------------------------------------
+# Scan chain ends
+# ---------------------------------------------------------------------
+# Each chain starts with the free flop nearest its scan input port, so
+# that the port path, which the functional mode times too, stays short.
+# The long link that this makes to the rest of the chain runs between
+# flops. Returns the heads, chain by chain.
+proc chain_heads {flops chains} {
+  set block [ord::get_db_block]
+  set heads {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set best ""
+    set best_distance -1
+    foreach flop $flops {
+      if {$flop in $heads} continue
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    lappend heads $best
+  }
+  return $heads
+}
+
+# A scan output's gate and buffer stand inside the core by their pin
+proc port_place {port} {
+  set box [$port getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set inset [expr {round(3.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x [expr {min(max([$box xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$box yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  list $x $y
+}
+
+# SDFH has only QN, so each link inverts. Shift patterns allow for it.

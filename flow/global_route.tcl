@@ -32,6 +32,8 @@ report_worst_slack -min                       >> $reports/groute_setup_before.tx
 # ---------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+source flow/vt_swap.tcl
+swap_failing_paths $setup_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect

@@ -17,6 +17,13 @@ proc worst_slack {pins kind scene} {
   get_property [lindex $paths 0] slack
 }
 
+# Worst setup slack of what a set of registers launches
+proc launch_slack {clock_pins} {
+  set paths [find_timing_paths -from $clock_pins -path_delay max -scenes ss]
+  if {[llength $paths] == 0} { return 1e6 }
+  get_property [lindex $paths 0] slack
+}
+
 # Hold short of the margin, summed over pins
 proc hold_deficit {pins margin} {
   set deficit 0.0
@@ -47,7 +54,7 @@ proc undo_buffer {buffer clock_pins} {
 
 proc delay_macro_launches {} {
   global macro_delay_buffer macro_delay_levels macro_delay_gain hold_margin \
-         hold_uncertainty sram_hold_extra clock_max_slew
+         hold_uncertainty sram_hold_extra clock_max_slew macro_delay_setup_floor
   set macros [get_cells -filter "ref_name =~ fakeram*"]
   set sram_clocks [get_pins -of_objects $macros -filter "name == clk"]
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] $sram_clocks
@@ -89,6 +96,8 @@ proc delay_macro_launches {} {
     set fed_before  [worst_slack $fed_pins min ff]
     set data_before [worst_slack $data_pins min ff]
     set floor [expr {min($data_before, $hold_margin)}]
+    set setup_before [launch_slack $clock_pins]
+    set setup_floor [expr {min($setup_before, $macro_delay_setup_floor)}]
     set deficit [hold_deficit $fed_pins $hold_margin]
     set added 0
     while {$added < $macro_delay_levels && [worst_slack $fed_pins min ff] < $hold_margin} {
@@ -96,12 +105,14 @@ proc delay_macro_launches {} {
                     -buffer_name macro_launch -net_name macro_launch]
       estimate_parasitics -placement
       # A buffer that costs the registers' own hold margin, gains little
-      # at the SRAMs because other launches set their hold, or leaves a
-      # clock slew over the tree's own limit is taken out again.
+      # at the SRAMs because other launches set their hold, leaves a
+      # clock slew over the tree's own limit, or takes the setup slack
+      # of what the registers launch under the floor is taken out again.
       set deficit_now [hold_deficit $fed_pins $hold_margin]
       set slew 0.0
       foreach pin $clock_pins { set slew [expr {max($slew, [get_property $pin slew_max])}] }
       if {[worst_slack $data_pins min ff] < $floor || $slew > $clock_max_slew \
+            || [launch_slack $clock_pins] < $setup_floor \
             || $deficit_now > $deficit - $macro_delay_gain * [llength $fed_pins]} {
         undo_buffer $buffer $clock_pins
         break

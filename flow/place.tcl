@@ -22,6 +22,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------
+source flow/port_cells.tcl
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 # The timing-driven passes time and buffer the nets early in the
@@ -36,13 +37,15 @@ source flow/spares.tcl
 # Electrical repair
 # ---------------------------------------------------------------------
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
+hold_port_drivers
 # scan_en is under case analysis, which the port buffering passes over,
 # yet it switches in shift mode and fans out to every scan flop. The
 # port buffer is the root of its tree.
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L \
   -buffer_name scan_en_port -net_name scan_en_core
 source flow/fanout_trees.tcl
+keep_port_cells
 repair_design -case_ports
 
 # ---------------------------------------------------------------------

@@ -7,8 +7,8 @@
 # has almost no skew and meets shift-mode hold by itself, while a link
 # between leaves needs hold buffers about one time in three. Each chain
 # is therefore laid again so that it takes the flops of one leaf after
-# another. Chain lengths and heads stay as stitched, and each scan
-# output gate moves to the new last flop of its chain.
+# another. Chain lengths and head nets stay as stitched, and each scan
+# output gate stays by its port.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -78,7 +78,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Order by leaf
 # ---------------------------------------------------------------------
 # Leaves are taken in horizontal strips by their centroid, west to east
-# and back again, and the flops of a leaf in the same direction.
+# and back again, and the flops of a leaf in the same direction. Each
+# chain then starts with a flop by its scan input port, as when it was
+# stitched, and its output gate stays by its port.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -111,8 +113,25 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
 # ---------------------------------------------------------------------
 # Stitch again
 # ---------------------------------------------------------------------
+proc nearest_flop {location} {
+  lassign $location x y
+  set best ""
+  set best_distance -1
+  foreach flop $::order {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 foreach flop $order { release [$flop findITerm SI] }
 foreach gate $gates { release [$gate findITerm A] }
+set chain_head [chain_heads $order $scan_chains]
+set order [lmap flop $order { if {$flop in $chain_head} continue; set flop }]
 
 set first 0
 set links 0
@@ -120,7 +139,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [lindex $lengths $chain]
   set net [lindex $heads $chain]
   set previous ""
-  foreach flop [lrange $order $first [expr {$first + $length - 1}]] {
+  set slice [concat [list [lindex $chain_head $chain]] \
+               [lrange $order $first [expr {$first + $length - 2}]]]
+  foreach flop $slice {
     [$flop findITerm SI] connect $net
     if {$previous ne "" && [[$flop findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} {
       incr links
@@ -128,23 +149,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$flop findITerm QN] getNet]
     set previous $flop
   }
-  # The output gate moves to the new last flop and takes its scan_en
-  # from the same leaf of the scan_en tree. The tree nets are kept from
+  # The output gate takes the new last flop, and its scan_en from the
+  # leaf of the scan_en tree that serves the flop nearest the gate. The tree nets are kept from
   # repair, and are released for the move.
   set gate [lindex $gates $chain]
   [$gate findITerm A] connect $net
-  set location [$previous getLocation]
+  set location [port_place [$block findBTerm "scan_out\[$chain\]"]]
   $gate setLocation {*}$location
   set driven [[[$gate findITerm Y] getNet] getITerms]
   foreach term $driven {
     if {[$term isInputSignal]} { [$term getInst] setLocation {*}$location }
   }
   set enable [$gate findITerm B]
-  set enable_nets [list [$enable getNet] [[$previous findITerm SE] getNet]]
+  set enable_nets [list [$enable getNet] [[[nearest_flop $location] findITerm SE] getNet]]
   foreach enable_net $enable_nets { $enable_net setDoNotTouch 0 }
   $enable disconnect
   $enable connect [lindex $enable_nets 1]
   foreach enable_net $enable_nets { $enable_net setDoNotTouch 1 }
-  incr first $length
+  incr first [expr {$length - 1}]
 }
 puts "Scan reorder: [llength $order] flops on [dict size $leaves] leaves, $links links within a leaf"

@@ -26,7 +26,6 @@ set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 # ---------------------------------------------------------------------
 # Stitch
 # ---------------------------------------------------------------------
-# SDFH has only QN, so each link inverts. Shift patterns allow for it.
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -37,13 +36,16 @@ proc port_net {block name} {
   return $net
 }
 
+set heads [chain_heads $flops $scan_chains]
+set flops [lmap flop $flops { if {$flop in $heads} continue; set flop }]
 set count [llength $flops]
 set removed 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {($count * $chain) / $scan_chains}]
   set last  [expr {($count * ($chain + 1)) / $scan_chains - 1}]
   set net [port_net $block "scan_in\[$chain\]"]
-  foreach flop [lrange $flops $first $last] {
+  set slice [concat [list [lindex $heads $chain]] [lrange $flops $first $last]]
+  foreach flop $slice {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
@@ -56,9 +58,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect
-  set last_flop [lindex $flops $last]
+  set place [port_place $port]
   set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
-  $gate setLocation {*}[$last_flop getLocation]
+  $gate setLocation {*}$place
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [port_net $block scan_en]
@@ -67,7 +69,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # Port buffer after the gate
   set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[$last_flop getLocation]
+  $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $gated
   set driven [odb::dbNet_create $block "scan_out_driven_$chain"]

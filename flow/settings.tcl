@@ -32,8 +32,12 @@ foreach vt {LVT SLVT} {
     lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
+# The layout stages read the SRAM views from copies that limit the slew
+# at their inputs (flow/sram_liberty.py); other readers take the kit's.
+set sram_lib_dir $platform/lib/NLDM
+if {[info exists ::env(SRAM_LIB_DIR)]} { set sram_lib_dir $::env(SRAM_LIB_DIR) }
 foreach cell $sram_cells {
-  lappend slow_libs $platform/lib/NLDM/$cell.lib
+  lappend slow_libs $sram_lib_dir/$cell.lib
 }
 
 # Cells kept out of every stage
@@ -120,6 +124,24 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
 set slvt_limit        28.0
+
+# Port cells
+# Registers and drivers at the ports are chosen here and held in the
+# rows by their pins, so no later stage resizes or moves them. An output
+# register drives only its port's inverter and buffer, so a two-fold
+# drive is enough; an input register stays small, since its hold at FF
+# counts from a zero input delay.
+set port_output_register SDFHx2_ASAP7_75t_L
+set port_input_register  SDFHx1_ASAP7_75t_L
+set port_inverter        INVx3_ASAP7_75t_L
+set port_buffer          BUFx4_ASAP7_75t_L
+# A port gate's enable comes late from its port, so the gate takes the
+# SLVT cell, whose setup at the enable is about 10 ps shorter
+set port_gate_cell       ICGx2_ASAP7_75t_SL
+# Most registers of a port gate that stand at the edge with it
+set port_gate_registers  96
+# Deepest place from the core edge, in um
+set port_edge_depth      12.0
 set clock_wire_layer  M5
 
 # Spare cells
@@ -193,7 +215,7 @@ foreach vt {LVT SLVT} {
   }
 }
 foreach cell $sram_cells {
-  lappend fast_libs $platform/lib/NLDM/$cell.lib
+  lappend fast_libs $sram_lib_dir/$cell.lib
 }
 
 # ---------------------------------------------------------------------
@@ -242,6 +264,9 @@ set macro_delay_buffer BUFx4_ASAP7_75t_L
 set macro_delay_levels 4
 # Least mean gain at the SRAM pins for each buffer, in ps
 set macro_delay_gain   2
+# Setup slack at SS, in ps, that the registers' other paths keep; a
+# launch under it is delayed no further
+set macro_delay_setup_floor 30
 
 # Scan chains are laid again by clock leaf, taken in strips this high
 set scan_leaf_strip   20.0
@@ -250,23 +275,28 @@ set scan_leaf_strip   20.0
 # Repair after the tree
 # ---------------------------------------------------------------------
 set setup_margin      5
+# SLVT twins on the paths under the setup margin come ahead of each
+# setup repair. A twin is counted to gain this share of its stage's
+# delay at SS, from the Liberty tables of common cells at mid load.
+set vt_gain           0.2
+set vt_rounds         3
 set hold_margin       10
 # The SRAM inputs need 50 ps of hold and lost up to 13 ps of the margin
 # between estimated and extracted wires at FF, so they are repaired with
 # more clock uncertainty than the constraints give.
 set hold_uncertainty  8
 set sram_hold_extra   15
-# The first flop of a scan chain can lie far from its port once the
-# chains follow the clock leaves. Estimated wires credit that link with
-# hold delay that routing does not keep (39 ps estimated, 8 ps routed
-# on chain 15), so the chain heads are repaired with this much more.
-set scan_head_hold_extra 30
+# Estimated wires credited a long link from a scan input port to its
+# chain's first flop with hold delay that routing did not keep (39 ps
+# estimated, 8 ps routed on chain 15 of release 1.3). The heads now
+# stand by their ports, so only a small extra margin is kept.
+set scan_head_hold_extra 10
 
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
 # Rounds of repair and reroute on the routed layout, at most
-set eco_rounds        2
+set eco_rounds        3
 # Hold slack at FF that the routed layout keeps on its own extraction.
 # Repair before routing keeps only the hold margin on estimated wires,
 # and extraction takes up to 8 ps of it.
@@ -277,10 +307,10 @@ set eco_hold_floor    5
 # the clamp's top bus at about half their routed slew.
 set eco_max_slew      256
 # Setup slack at SS that the routed layout keeps on its own extraction,
-# repaired on that extraction. It is the +20 ps target itself, although
-# sign-off read 6.4 ps more than the flow in Run 08, since that offset
-# was seen once.
-set eco_setup_floor   20
+# repaired on that extraction. The 1.5 GHz grade asks for 0 ps at
+# sign-off, and sign-off read 6.4 ps more than the flow in Run 08, less
+# in Run 09; 10 ps covers that offset with some to spare.
+set eco_setup_floor   10
 
 # Plain fillers only: the decap cells carry M1 shapes that can break
 # spacing to wires once the design is routed.
