@@ -28,16 +28,17 @@ IDLE_ACTIVITY   ?= $(CHECKS_DIR)/activity/idle.vcd
 LOAD_ACTIVITY   ?= $(CHECKS_DIR)/activity/load.vcd
 
 CHECK_TESTS     := tests/test_scan_shift.py tests/test_control_x.py tests/test_clock_gating.py \
-                   tests/test_vt_mix.py tests/test_idle_power.py tests/test_write_activity.py
+                   tests/test_vt_mix.py tests/test_idle_power.py tests/test_write_activity.py \
+                   tests/test_pin_slew.py
 
-.PHONY: checks grade-checks check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
+.PHONY: checks grade-checks check-pin-slew check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
         check-idle-power check-activity test-checks
 
 checks: check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
         grade-checks
 
 # The checks that depend on the clock, run once for each grade
-grade-checks: check-idle-power
+grade-checks: check-idle-power check-pin-slew
 
 # ---------------------------------------------------------------------
 # Netlist of the layout
@@ -92,6 +93,14 @@ check-idle-power: $(IDLE_ACTIVITY) $(LOAD_ACTIVITY)
 	python3 scripts/check_idle_power.py $(CHECK_DEF) --idle $(IDLE_ACTIVITY) --load $(LOAD_ACTIVITY) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(GRADE_SDC) \
 	  --work $(CHECKS_DIR)/idle_power
+
+# ---------------------------------------------------------------------
+# Slew at the SRAM inputs and output ports
+# ---------------------------------------------------------------------
+check-pin-slew: $(CHECK_DEF)
+	python3 scripts/check_pin_slew.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--estimate) \
+	  --mode func=$(GRADE_SDC) --mode scan_shift=constraints/sundance_scd_scan_shift.sdc \
+	  --work $(CHECKS_DIR)/pin_slew --threads $(CHECK_THREADS)
 
 # ---------------------------------------------------------------------
 # Tests of the scripts
