@@ -328,6 +328,174 @@ longer cases and the unit runners also run there.
        at every corner.
      - ECO stage reports and sign-off ``slack`` (Run 10)
      - passed
+   * - DR-27
+     - Grade plan, SRAM write data. The slew repeaters' delay was taken
+       from release 1.3's 70 ps. In trial T1 the path kept +25.4 ps,
+       under the plan's own 30 ps floor, and one more BUFx4 (28 to
+       40 ps derated) takes it below 0.
+     - medium
+     - The plan gives the move as built. A launch delay buffer comes out
+       again once the derated setup slack of all that its registers
+       launch falls under 30 ps, the layout stages hold the SRAM inputs
+       to 200 ps, and the hold repair pads the hold still missing.
+     - Run 11 trial T5 (SRAM inputs +13.3 ps after global route, met
+       routed, hold +6.8 ps at FF), ``make check-pin-slew`` (worst SRAM
+       input 91.9 ps at SS). The hold cells this took were not counted.
+     - passed
+   * - DR-28
+     - Grade plan, SLVT swap. The swap stops when the swapped cells would
+       gain the deficit at 20% of their delay, while the Liberty gain is
+       17.3% on average, so one pass gives about 86% of each deficit.
+     - medium
+     - The swap re-times the paths after each pass and repeats on those
+       still short, up to three passes, and the setup repair of the
+       layout tool follows. The plan now says so.
+     - Run 11 trial T5 (routed +24.4 ps at SS, 12.0% SLVT)
+     - passed
+   * - DR-29
+     - Grade plan, Liberty figures. The SLVT clock gate's 11 ps gain holds
+       only at a 20 ps clock slew (7.1 ps at 40 ps), the SDFHx1 setup
+       is 23 to 25 ps rather than 20, and the listed moves on the
+       ``res_tready`` gate path give 29.2 ps against a cut of 40.2 ps.
+     - medium
+     - The setup budget uses 24 ps at a 40 ps slew on both pins. The
+       figures at mixed slews are removed, and the gate path's budget
+       gives way to its measured result with the moves as built (port
+       gate SLVT ICGx2 at the edge with its registers, clock delay).
+     - Run 11 trial T5 (gate path +14.3 ps after global route, met
+       routed)
+     - passed
+   * - DR-30
+     - Grade plan, port reference. The gate row counted from a late
+       reference of 348.7 ps, not 1.05 x 324.2 = 340.4 ps from the mean,
+       so its budget is 130.3 ps and the deficit 31.9 ps, not 122.0 and
+       40.2 ps.
+     - medium
+     - Budgets count from the mean register arrival, as the constraints
+       set it. The derivation of each port's inside path is removed,
+       because T5 timed every port path.
+     - Run 11 trial T5 (no port path under +20 ps after global route
+       but the ``res_tready`` gate at +14.3 ps)
+     - passed
+   * - DR-31
+     - Grade plan, power. The SLVT internal energy was held at 0.3 to
+       0.6 mW from 10% to 28%. At 0.047 mW a point the standard cells
+       reach 25.40 mW at 28%, and with 4% buffers cross 25 mW at about
+       21% SLVT.
+     - medium
+     - The plan gives the estimate at T5's 12.0% share (24.1 to
+       24.5 mW) and the shares at which the target is crossed (about
+       21% with 4% buffers, 28% with 2%). No 15% limit is added, since
+       the flow's swap limit is the 28% bar and T5 reached 12.0%.
+     - not covered: the standard-cell power of the T5 layout has not
+       been measured
+     - open
+   * - DR-32
+     - Grade plan, total power. The total of 117.1 mW counted the macros
+       twice, as the specification estimates and as Liberty figures.
+     - medium
+     - The macros are counted once, with the specification estimates
+       (81.2 mW at 1.5 GHz), which bound the drop. The total is 105.3
+       to 105.7 mW, and the drop 0.96% on VDD and 0.70% on VSS.
+     - not covered: the figures are estimates, and the sign-off's power
+       and IR checks have not run on T5 (Run 11, section 6)
+     - open
+   * - DR-33
+     - Grade plan, port registers. The SDFHx2 has only QN, yet the rule
+       said it drives only the port's INVx3 and BUFx4, which leaves no
+       output for the next flop's scan input or the hold select's
+       feedback. The 135 ps estimate counted neither load.
+     - medium
+     - The plan states that the rule fixes the register's cell and
+       place, not its loads. QN also drives the next scan input and any
+       internal load (``res_tvalid`` also feeds the output load logic).
+       The estimate gives way to T5's result.
+     - Run 11 trial T5 (no output path under +20 ps after global route),
+       ``make check-pin-slew`` (output ports at most 49.6 ps at SS)
+     - passed
+   * - DR-34
+     - Grade plan, output gate delay. The delay ahead of the output gate
+       is also bounded by the sign-off's 37 ps port register skew check,
+       not only by the margin of its paths.
+     - medium
+     - A port gate's clock delay comes out again where its registers end
+       more than 10 ps after the block's mean arrival, and the plan now
+       says so.
+     - sign-off timing of both configurations
+     - open
+   * - DR-35
+     - Grade plan, ring capture gates. Three gate enables of the ring
+       captures, 6.5 ps short at 666 ps, stood in neither the class
+       table nor the clock plan.
+     - low
+     - The class table has a row for them. The SLVT swap and the setup
+       repair take them like any other path.
+     - Run 11 trial T5 (no endpoint under +20 ps after global route among
+       them). Their T1 slack was not read.
+     - passed
+   * - DR-36
+     - Grade plan, stage enable. ``advance``, the widest-fanout enable,
+       had no slack at 666 ps, and the port rule was taken to move its
+       sources to opposite edges.
+     - low
+     - Its sources, ``u_intake.starve_q`` and ``u_result.res_stall``,
+       take their inputs through logic, so the port rule leaves them to
+       placement. The plan assumes that the repair and the enable tree
+       hold their paths, and gives T5's figure.
+     - Run 11 trial T5 (no failing endpoint). A timing session on T5's
+       routed layout outside the flow gave at least +62.7 ps at SS on
+       the 169 endpoints that the two registers reach.
+     - passed
+   * - DR-37
+     - Grade plan, useful skew. The group sizes ignored the derates. One
+       BUFx4 buys 25.7 to 36.1 ps against the 32.2 ps that the pending
+       write addresses need, and the rounding registers need 28.9 to
+       33.0 ps, a narrower window than one BUFx4's spread.
+     - low
+     - None needed. The useful-skew groups were not built, because every
+       class closed without them, and the table is removed. The SRAM
+       launch delay, the only delay on a leaf of its own, is timed
+       again with the derates after each buffer.
+     - Run 11 trial T5
+     - passed
+   * - DR-38
+     - Grade plan, useful skew. The groups could not be traced to the
+       classes: a later clock on the intra sum registers, a ring address
+       group of 8.2 ps and 327 of 697 endpoints (the listed groups hold
+       441).
+     - low
+     - None needed. The groups and their count are removed with the
+       useful-skew table, and the class table gives the moves as built.
+     - Run 11 trial T5
+     - passed
+   * - DR-39
+     - Grade plan, port rules. One item resized the ``scan_out`` buffers
+       and the next kept port cells from resizing, and the slew limit
+       was 256 ps at standard-cell pins in one place and 320 ps in
+       another.
+     - low
+     - The scan output gates and buffers are not port cells under the
+       rule, so the repair sizes them. Every standard-cell pin, port
+       drivers included, is held to 256 ps at SS, and the output ports
+       carry the library's 320 ps in the constraints.
+     - ``make check-pin-slew`` on T5 (output ports at most 49.6 ps at SS)
+     - passed
+   * - DR-40
+     - Grade plan, small faults. T1's worst slack was -60.1 ps in the text
+       and -59.7 ps in the table, the median clock variation 14 and
+       15 ps, the ICGx3 setup 51.1 and 51.2 ps, and 263.5 - 135 was
+       rounded to 125 ps. The plan named an RTL change in the offset rule
+       and a retiming that it never described.
+     - low
+     - The T1 gate row carries Run 11's -60.1 ps, and the median is
+       14 ps. The ICGx3 and output path estimates are removed. The plan
+       states that the RTL differs from release 1.3 only by change A,
+       which adds no register, step or record beat, and drops the
+       retiming and the fallback RTL change.
+     - not covered: the sustained run has not been repeated on the RTL
+       with change A, so the 128-cycle pace and 192-cycle latency stand
+       on the measurement of section 9.2
+     - open
 
 2. Notes
 ========
@@ -362,6 +530,14 @@ point method, and the rule against the strip logic. The patched path's
 own timing (setup about 290 to 380 ps of margin at SS, hold at least
 45 ps at FF), the spare count and area (880 cells, 91 um2) and the
 stability of the refresh flag when the offset loads showed no fault.
+
+DR-27 to DR-40 come from a review of the grade plan at 1.5 GHz
+(specification section 14) that was made from the requirements and the
+plan alone, with the cell figures read from the library's Liberty
+tables (bilinear interpolation, worst arc). It found 14 faults, 8 of
+medium and 6 of low severity, and none high. The plan was then
+corrected against the trials of Run 11, whose layout T5 closed every
+stage at 666 ps with no RTL change.
 
 DR-11 and DR-12 were also checked once with a model checker, outside
 the landing checks. With ``advance`` formed from the registered stall

@@ -27,6 +27,17 @@ whole sign-off run of the same commit with the ECO's configuration
 the hand-off from a clean checkout in one build folder, so the routed
 DEF, LEF and Liberty models that it checks are those of the hand-off.
 
+Release 2.0 is built from one layout for two grades, 1.5 GHz and
+1.35 GHz, in the outline, pin plan and macro placement of release 1.3,
+with engineering change A in the RTL (Sundance-SCD Specification,
+sections 13 and 14). Its views carry the grade in their names: the
+1.5 GHz grade's timing models are ``sundance_scd_1500_MODE_CORNER.lib``
+and those of the 1.35 GHz grade keep the names of the earlier
+releases. Release 2.0 has not been signed off yet, so a 1.35 GHz SoC
+takes release 1.3 (commit 2f7c2d8), which the rest of this document
+describes. The trials of the 2.0 layout are in Sundance-SCD Runs,
+Run 11.
+
 2. Views
 ========
 

@@ -15,7 +15,7 @@ in the following table.
 =================  ===  =====  ====  =======================================================
 Port               Dir  Width  Edge  Description
 =================  ===  =====  ====  =======================================================
-``clk``            in   1      west  core clock, 1.35 GHz; 100 MHz in scan shift
+``clk``            in   1      west  core clock, 1.5 or 1.35 GHz; 100 MHz in scan shift
 ``rst_n``          in   1      west  synchronous reset, active low
 ``pix_tdata``      in   64     west  four samples, sample k in bits 16k+9 to 16k
 ``pix_tuser``      in   1      west  beat belongs to a configuration packet
@@ -142,14 +142,9 @@ Bits   Field                                           Width
 23:0   strip intra sum                                 24
 =====  ==============================================  =====
 
-The budget offset depends on the hand-off. In release 1.3, the layout
-of engineering change A (Sundance-SCD Specification, section 13), the
-offset is 0 whenever the refresh flag is set, and otherwise it is the
-offset of Sundance-SCD Specification, section 7.2. In the base layout
-of release 1.3 and in releases 1.0 to 1.2, a strip with a reference
-carries the offset of section 7.2 whether or not its refresh flag is
-set. In both, a strip without a reference has its refresh flag set and
-an offset of 0.
+A strip whose refresh flag is set, which includes every strip without
+a reference, carries a budget offset of 0, and every other strip
+carries the offset of Sundance-SCD Specification, section 7.2.
 
 The second beat has the following layout.
 

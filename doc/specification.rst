@@ -18,8 +18,9 @@ strips of 64 lines, and for every strip it reports to rate control:
 * one strip record, with the strip's intra and inter sums, a refresh
   flag and a budget offset.
 
-The block is one clock domain (``clk``, 1.35 GHz) with a synchronous
-active-low reset (``rst_n``). Throughput is four samples a cycle, and
+The block is one clock domain (``clk``) with a synchronous active-low
+reset (``rst_n``). One layout is signed off in two grades, at 1.5 GHz
+and at 1.35 GHz (section 14). Throughput is four samples a cycle, and
 one region search every 128 cycles. The port list, the configuration
 packet, the record layouts and the port timing are given in the
 interface description (Sundance-SCD Interface, all sections). This
@@ -309,8 +310,9 @@ in 33 bits without overflow.
 -----------------
 
 The strip cost is the saturated strip intra sum. The cost of every
-strip of the frame is kept for the next frame (68 strips at most).
-When frame f has a reference, strip s of frame f has::
+strip of the frame is kept for the next frame (68 strips at most),
+whether or not the strip is refreshed. When frame f has a reference
+and the refresh flag of strip s is clear, the strip has::
 
   delta  = clamp(cost_f(s) - cost_f-1(s), -2^23, 2^23 - 1)
   p      = delta x gain                       (gain: 16 bits signed)
@@ -318,8 +320,13 @@ When frame f has a reference, strip s of frame f has::
   offset = clamp(q, -32768, 32767)
 
 with >> an arithmetic shift, so the product is rounded to nearest with
-halves rounded up. Without a reference the offset is 0. Engineering
-change A (section 13) also gives a refreshed strip an offset of 0.
+halves rounded up.
+
+A strip whose refresh flag is set carries a budget offset of 0. A
+refreshed strip is coded intra and rate control gives it the intra
+budget, so an offset derived from its cost change would count the same
+scene change twice. A strip without a reference has its refresh flag
+set (section 7.1), so its offset is 0 as well.
 
 7.3 Configuration in flight
 ---------------------------
@@ -339,9 +346,11 @@ then its two-beat strip record. Strips follow each other in stream
 order. The layouts are in the interface description (Sundance-SCD
 Interface, section 3).
 
-The refresh flag of each strip record is also given on
-``refresh_pulse``, with the timing that the interface description gives
-(Sundance-SCD Interface, section 1.2).
+The strip record carries the refresh flag of section 7.1 and the budget
+offset of section 7.2, which is 0 whenever the refresh flag is set. The
+refresh flag of each strip record is also given on ``refresh_pulse``,
+with the timing that the interface description gives (Sundance-SCD
+Interface, section 1.2).
 
 9. Flow control and latency
 ===========================
@@ -911,72 +920,551 @@ and closed through it in metal.
 13. Engineering change A
 ========================
 
-13.1 Rule
----------
+13.1 Change A in the RTL
+------------------------
 
-Before the change, a strip with a reference carries the offset of
-section 7.2, whether or not its refresh flag is set. After the change,
-a strip whose refresh flag is set carries a budget offset of 0. A
-refreshed strip is coded intra and rate control gives it the intra
-budget, so an offset derived from its cost change would count the same
-scene change twice. A strip without a reference has its refresh flag
-set, so its offset stays 0 as before. The refresh flag and
-``refresh_pulse``, the strip intra and inter sums, the cost kept for
-the next frame (every strip keeps its own cost, refreshed or not), the
-region records, and the order and timing of all records are unchanged.
+Engineering change A is the rule of section 7.2 that a strip whose
+refresh flag is set carries a budget offset of 0. Release 1.3 made it
+in metal on the routed base, with one spare AND2 and four rerouted nets
+and no cell added, removed or moved (Sundance-SCD Runs, Run 10:
+Engineering Change A in Metal and Release 1.3). From release 2.0 on
+the rule is part of the RTL. The refresh flag is registered in finishing
+step 4 of the strip logic, and the offset register, loaded in step 7,
+takes 0 when the strip has no reference or its refresh flag is set. No
+register, step or record beat is added, and the sums, the refresh flag,
+the cost kept for the next frame, the region records and the timing of
+every record are as in release 1.3.
 
-13.2 Place in the pipeline
---------------------------
+13.2 Later changes in metal
+---------------------------
 
-The refresh flag is registered in finishing step 4 of the strip logic,
-and the offset register is loaded in step 7 from the rounded and
-shifted product. The flag is thus stable for three steps before the
-offset is loaded, and the offset register takes it directly: its input
-is 0 when the strip has no reference or its refresh flag is set. No
-register, step or record beat is added.
+The spare cells of section 12.6 stay in the base layers, so that a
+change of function after the masks are frozen can still be made in
+metal alone, by the method that release 1.3 used. The netlist
+synthesized from the changed RTL is compared with the released netlist
+on random words, which gives the registers whose next state changes. A
+search of their fan-in then finds the net that, held at a constant,
+gives the new function, and the nearest free spare gates combine that
+net with the new condition. Only the nets whose pins change are routed
+again. The change is proved equal to the changed RTL and signed off
+with a configuration of its own, whose frozen table holds the base
+layers, pins, outline, clock tree and power grid as released. No change
+is pending, so the repository holds no patch series and no
+configuration of a change in metal.
 
-13.3 Change in metal
---------------------
+14. Grade plan at 1.5 GHz
+=========================
 
-The change is made on the routed database of the base (release 1.3
-base layers) by a script, with spare cells and metal only, as follows:
+Release 2.0 closes one layout at 1.5 GHz (666 ps) and signs it off in
+two grades, at 1.5 GHz and at 1.35 GHz (740 ps), each against the
+limits of its grade. The function, the schedule (four samples a cycle,
+a region every 128 cycles, the strip record within 192 cycles), the
+outline of section 12.1, the pin plan and the macro placement are
+those of release 1.3. The RTL is that of release 1.3 with engineering
+change A (section 13.1), which adds no register, step or record beat.
+The speed comes from the threshold voltage, sizing, placement,
+buffering and the clock tree alone. The layout tool closes the 666 ps
+constraints, and the 1.35 GHz grade is timed on the same layout.
 
-1. The base netlist and the netlist synthesized from the patched RTL
-   are simulated with the same random words on every input, register
-   and macro output. Their next states differ at the 16 offset
-   registers and nowhere else.
-2. A search of the offset registers' fan-in, from the registers back,
-   holds each net at 0 and at 1 on those of its loads that reach no
-   other register, macro or port. The first net that gives 0 at all 16
-   registers, on four sets of random words, is the control point. The
-   offset registers load at every edge of the strip clock, with no hold
-   path, so the random state of the other registers does not hide the
-   clear. In the base the control point lies on the path that clears
-   the offset of a strip without a reference, one level ahead of the
-   nearest offset register and more levels ahead of the others, and
-   three of its five loads reach only the offset registers. The search
-   is only a finder. A wrong control point makes the comparison and the
-   proofs below fail, and the change is not kept.
-3. The nearest free spare AND2 takes the control net and the refresh
-   register's inverted output (its QN pin), and the three loads move to
-   its output. Where the control point is held at 1 instead, a spare
-   NAND2 and inverter of one cluster give the OR with the flag.
-   Synthesis may let a register store its complement, so the script
-   first reads the register record of the base's synthesis and stops
-   unless the refresh register keeps its own polarity. The spare and
-   its tie net are released from dont_touch for the edit and kept
-   again after it; the attribute is not part of the layout.
-4. Only the nets whose pins change are routed again: the control net,
-   the new net, the refresh register's output and the tie net of the
-   spare's cluster. No cell is added, removed or moved, the fill and the
-   clock tree stay as they are, and the power grid's layers (M8, M9 and
-   the vias below them) are not touched.
+The figures of release 1.3 come from the sign-off run of its base
+layout (commit 2f7c2d8, Sundance-SCD Runs, Run 09). The depth and
+delay of each class's worst path were read from that layout and its
+SS extraction with the release 1.3 functional constraints, in a
+scratch session that reproduces the sign-off slacks. The trials are
+recorded in Sundance-SCD Runs, Run 11: Trials of the 1.5 GHz Grade for
+Release 2.0. Trial T1 is the release 1.3 flow at 666 ps, and trial T5
+(commit c052c08) is the layout of the release. Every figure that
+involves an SRAM macro rests on the macros' typical-only Liberty views
+and is an estimate.
 
-The gate is off the offset's critical path, which runs from the strip
-information read select through the shifter and the clamp, so the
-change leaves that path as it was. The changed netlist is compared with
-the patched one on random words, proved equal to the patched RTL by the
-equivalence checker, and compared by the sign-off command with both the
-resynthesized patched netlist and the patched RTL. Its frozen check
-compares it with the base's routed layout. The timing of the changed
-path at SS and FF is given in Sundance-SCD Runs, Run 10.
+14.1 Targets
+------------
+
+The targets of the 1.5 GHz grade are given in the following table.
+The 1.35 GHz grade keeps the limits of release 1.3 on the same layout.
+
+=======================================  ==========================================
+Target                                   1.5 GHz grade
+=======================================  ==========================================
+Functional clock                         666 ps, scan shift 10 ns
+Setup slack at SS (0.63 V, 100 C)        at least 0 ps, with 5% OCV
+Hold slack at FF                         at least +5 ps
+Slew at standard-cell pins, SS           at most 256 ps, port drivers included
+Slew at output ports, every corner       at most 320 ps, both modes
+Slew at SRAM input pins, SS              at most 227 ps
+SLVT share                               at most 28% of cells
+Standard-cell power, TT, sustained run   at most 25 mW
+Idle standard-cell power                 at most 15% of full load
+Flops behind clock gates                 at least 90%
+Static IR drop                           at most 2.5% per rail
+Macro power estimates                    4.45, 2.23 and 1.12 mW
+=======================================  ==========================================
+
+The timing runs with late derates of 1.05 on cells and nets and 1.10
+on the SRAM cells, early derates of 0.95 and 0.90, 22 ps of setup and
+8 ps of hold uncertainty. The port budgets stay at 300 ps on the west
+edge and 370 ps on the east edge, counted from the mean register clock
+arrival. The 320 ps at the output ports is the library's limit, which
+the constraints set on every output. The macro estimates are those of
+the 1.35 GHz grade (4, 2 and 1 mW) scaled by 1.5/1.35 and rounded up.
+
+14.2 Setup budget
+-----------------
+
+A path between two registers at SS has the period, less the setup
+uncertainty, the capture register's setup time and the clock
+variation between launch and capture. The variation is the 5% late
+derate on the launch clock and the 5% early derate on the capture
+clock below their common point, together with the spread of the tree.
+In release 1.3 it took 0 to 40 ps after the reconvergence credit on
+the worst paths of the classes below, and 14 ps at the median. The
+budget of a typical path is derived in the following table, with the
+Liberty setup at a 40 ps slew on both the data and the clock pin.
+
+=================================================  ==========  ==========
+Item                                               740 ps      666 ps
+=================================================  ==========  ==========
+Period                                             740         666
+Setup uncertainty                                  -22         -22
+Setup of an LVT SDFHx1 at SS (D pin)               -24         -24
+Clock variation, median                            -14         -14
+Left for clock-to-Q, logic and wire, derated       680         606
+The same without the 1.05 derate                   648         577
+=================================================  ==========  ==========
+
+The setup of the SDFHx1 is 23 to 25 ps at that slew. With its LVT
+clock-to-Q of 71.5 ps, about 505 ps of underated logic and wire remain
+at 666 ps. Derates and uncertainty do not change with the period, so a
+path with a slack s at 740 ps needs a cut of 74 - s ps at 666 ps.
+
+14.3 Path classes
+-----------------
+
+Of the 50,554 setup endpoints that the release 1.3 sign-off timed at
+SS, 697 have less than 74 ps of slack at 740 ps and would fail at
+666 ps as they stand. The worst path of each class is given in the
+following table with the slack of the same class in trial T1 after the
+clock tree and its repair, and in trial T5 after global route. Run 11
+lists by class only the T5 endpoints under +20 ps, and the other
+classes are given as over +20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 8 8 9 9 27
+
+   * - Class, worst path
+     - Slack of 1.3 at 740 ps
+     - Ends under 74 ps
+     - Cut at 666 ps
+     - T1, clock tree
+     - T5, global route
+     - Move made
+   * - SRAM read, ring bank to its capture register
+     - +402.6 ps
+     - 0
+     - none
+     - +323.9 ps
+     - over +20 ps
+     - none (section 14.4)
+   * - SRAM read, line store to the top samples
+     - +338.1 ps
+     - 0
+     - none
+     - +263.0 ps
+     - over +20 ps
+     - none
+   * - SRAM write data, write lane to ``wd_in``
+     - +144.3 ps
+     - 0
+     - none
+     - +25.4 ps
+     - +13.3 ps
+     - launch delay held to a setup floor, slew limit (section 14.4)
+   * - SRAM address, launch register to ``addr_in``
+     - +366.5 ps
+     - 0
+     - none
+     - +238.2 ps
+     - over +20 ps
+     - slew limit
+   * - Ring address logic, sample position to the pending write
+       address
+     - +41.8 ps
+     - 58
+     - 32.2 ps
+     - +41.0 ps
+     - over +20 ps
+     - SLVT by path and setup repair (section 14.6)
+   * - Gather, window offset to the current rows
+     - +21.9 ps
+     - 109
+     - 52.1 ps
+     - -17.2 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - Broadcast, step token to the 17 row registers
+     - +94.7 ps
+     - 0
+     - none
+     - +74.4 ps
+     - over +20 ps
+     - none
+   * - SAD units, absolute difference
+     - +53.1 ps
+     - 29
+     - 20.9 ps
+     - +38.3 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - SAD units, accumulator to the shadow register
+     - +42.8 ps
+     - 143
+     - 31.2 ps
+     - +37.0 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - Window load select to the windows
+     - +51.7 ps
+     - 8
+     - 22.3 ps
+     - +62.4 ps
+     - over +20 ps
+     - setup repair
+   * - Reduction, rank to tree stage A
+     - +31.1 ps
+     - 87
+     - 42.9 ps
+     - +21.8 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - Intra lane, Hadamard level two to the pair sums
+     - +28.3 ps
+     - 64
+     - 45.7 ps
+     - +10.0 ps
+     - +18.1 ps
+     - SLVT by path and setup repair
+   * - Intra references, top samples to the edge sums
+     - +42.7 ps
+     - 12
+     - 31.3 ps
+     - -2.9 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - Strip multiply and finishing steps, information select to
+       the rounding
+     - +46.5 ps
+     - 126
+     - 27.5 ps
+     - +2.2 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - Search control, reference row preparation
+     - +32.1 ps
+     - 41
+     - 41.9 ps
+     - +19.1 ps
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - Decimation, beat and pair sums
+     - +53.8 ps
+     - 5
+     - 20.2 ps
+     - -38.6 ps
+     - over +20 ps
+     - launch delay held to a setup floor (section 14.4)
+   * - Clock gate enables of the ring captures
+     - +67.5 ps
+     - 3
+     - 6.5 ps
+     - not read
+     - over +20 ps
+     - SLVT by path and setup repair
+   * - West input ``pix_tvalid`` to the port gate
+     - +143.2 ps
+     - 0
+     - none
+     - +67.1 ps
+     - over +20 ps
+     - port cells (section 14.5)
+   * - West output ``pix_tready``
+     - +214.7 ps
+     - 0
+     - none
+     - +101.7 ps
+     - over +20 ps
+     - port cells
+   * - East input ``res_tready`` to the result queue gate
+     - +33.8 ps
+     - 6
+     - 40.2 ps
+     - -60.1 ps
+     - +14.3 ps
+     - port cells, SLVT port gate with its registers at the edge
+       (section 14.5)
+   * - East output ``res_tdata[53]``
+     - +64.1 ps
+     - 2
+     - 9.9 ps
+     - -20.9 ps
+     - over +20 ps
+     - port cells
+   * - ``scan_in`` to a chain head, functional mode
+     - +55.0 ps
+     - 4
+     - 19.0 ps
+     - -53.8 ps
+     - over +20 ps
+     - chain heads next to their ports (section 14.5)
+
+The worst paths of the 697 endpoints hold 4,076 distinct logic cells,
+604 of them already SLVT, or 4.6% of the 87,884 routed cells of
+release 1.3. In T1 the total negative slack after the tree was
+-420 ps, and after routing and two rounds of the routed repair 174
+endpoints still missed, the worst by 42.9 ps on the flow's extraction,
+with +6.1 ps of hold. In T5 no endpoint missed at any stage, and the
+routed layout keeps +24.4 ps of setup at SS and +6.8 ps of hold at FF
+on the flow's extraction, after one round of the routed repair on 17
+nets.
+
+14.4 SRAM paths
+---------------
+
+The macros' Liberty views are typical only. They give a clock-to-output
+of 218 ps, a setup and a hold of 50 ps at each input, a minimum period
+of 157 ps and input transition tables that end at 227 ps. The SRAM
+cells carry twice the standard cells' derate, so the read takes
+218 x 1.10 = 239.8 ps. On the release 1.3 figures a ring read keeps
+666 - 22 - 21.7 (setup) - 53.6 (clock) - 240.0 = 328.7 ps of slack at
+666 ps and the line-store read 264.1 ps, so no read needs a move.
+
+An SRAM input has 666 - 22 - 50 = 594 ps, less the lateness of its
+launch register's clock against the macro clock. The SRAM hold is
+bought first by clocking the launch registers later, on a branch of
+their own behind up to four BUFx4, each of which adds 27 to 38 ps at
+SS. A buffer is added only while the hold at the registers' own inputs
+allows it, and it is taken out again once the worst setup slack of
+all that the registers launch falls under 30 ps, or under its value
+before the buffer if that was lower. The slack is timed again after
+each buffer with the derates, so the floor is that of the derated
+path. The hold still missing at the SRAM inputs is then padded by the
+hold repair, which works with 15 ps of extra hold uncertainty at the
+SRAM clock pins.
+
+The 227 ps limit at the SRAM pins adds repeaters on the 256-bit write
+data, which reaches all 17 banks. The layout stages read copies of the
+SRAM views that set a 200 ps limit on every input, and the routed
+repair treats the SRAM inputs like any other pin. In T1, without the
+limit, the write data kept +25.4 ps after the tree with its launch
+78 ps after the macro clock, and 1,161 SRAM inputs were over 227 ps at
+global route. In T5 the worst SRAM input kept +13.3 ps after global
+route and every path met on the routed layout. The project's slew
+check (``make check-pin-slew``) measured every SRAM input at each
+corner and mode on the routed layout, with the worst at 91.9 ps at SS.
+The number of hold cells at the SRAM inputs was not counted.
+
+14.5 Port paths
+---------------
+
+Port budgets count from the mean register clock arrival, which the
+constraints read from the clock tree (324.2 ps at SS in release 1.3).
+The cells at the ports are chosen by a rule, given in the following
+table.
+
+=================================  ============
+Cell                               Library cell
+=================================  ============
+Output register                    SDFHx2, LVT
+Input register                     SDFHx1, LVT
+Inverter between register and pin  INVx3, LVT
+Port buffer                        BUFx4, LVT
+Port gate                          ICGx2, SLVT
+=================================  ============
+
+A port register is one that a port reaches, or that drives a port,
+through buffers and inverters alone. A port gate is a clock gate whose
+enable an input port reaches within eight cells, and its registers join
+it when they are at most 96. Each of these cells stands within 12 um of
+the core edge next to its pin. They are placed before global placement,
+held there and kept from resizing and from the threshold voltage swap.
+The rule fixes the cell and the place of an output register, not its
+loads. Its QN drives the port's inverter and buffer, and also the next
+flop's scan input and any internal load that the RTL gives it
+(``res_tvalid``, for example, also feeds the output load logic), so the
+SDFHx2 is sized for those loads as well.
+
+A port gate's clock arrives ahead of its registers, and its enable
+comes late from the pin. A gate whose enable a port reaches gets up to
+three BUFx6f of clock delay ahead of it. The delay comes out again
+where the gate's registers end more than 10 ps after the block's mean
+arrival, because those registers launch and capture at the ports and
+the sign-off clock check holds every port register within 37 ps of the
+mean. The two result gates thus stand at the east edge with their
+registers, and the ``res_tready`` paths into the output register's
+hold select take SLVT by path like any other. In T1 the gate path
+missed by 60.1 ps after the tree. In T5 it kept +14.3 ps after global
+route on the output gate, and no port path was under +20 ps otherwise.
+The result outputs, which missed by 20.9 ps in T1, met in T5 with the
+worst output port at 49.6 ps of slew at SS.
+
+The ``scan_in`` ports are read only while ``scan_en`` is high, yet the
+functional constraints give them a 370 ps budget. Each chain starts
+with the flop nearest its scan input port, and keeps it as its head
+when the chains are laid again by clock leaf. The heads therefore take
+only 10 ps of extra hold margin, where release 1.3 gave them 30 ps for
+a long estimated link. The gate and buffer of each scan output stand
+by the pin and are not port cells under the rule, so the repair sizes
+them to the slew limit. Each gate takes its ``scan_en`` from the leaf
+that serves the flop nearest to it.
+
+14.6 Threshold voltage
+----------------------
+
+At SS, with a 40 ps input slew and 2 fF of load, SLVT cells take 0.80
+to 0.85 of the LVT delay (0.83 on average over 19 common cells, 57.2
+against 71.5 ps for the SDFHx1 clock-to-Q). At TT an SLVT cell leaks
+10.0 to 10.3 times as much as its LVT twin, and its internal energy per
+transition is 1.3 to 1.5 times as high for logic cells and 2.1 times
+for an INVx2.
+
+The swap runs ahead of each setup repair on the paths under the
+setup margin at SS. Each such path is read stage by stage, and its LVT
+cells take their SLVT twin, slowest stage first, until the swapped
+cells would gain the path's deficit at 20% of their delay. Because the
+real gain is about 17%, one pass leaves part of each deficit. The
+paths are therefore timed again after each pass, and the swap repeats
+on those still under the margin, up to three passes. The setup repair
+of the layout tool then sizes and buffers what is left. Port cells,
+which are kept from resizing, and cells without a twin stay LVT, and
+no swap takes the SLVT share over the 28% bar.
+
+T5 placed 7.8% of its cells in SLVT, and its routed layout has 12.0%
+(of 93,790 cells), where release 1.3 had 3.66%. Each percent of about
+88,000 cells moved to SLVT adds 880 x (14.9 - 1.5) nW = 11.8 uW of
+leakage at TT, so the leakage rises from 0.17 mW in release 1.3 to
+about 0.27 mW at 12.0%.
+
+14.7 Sizing, buffering and placement
+------------------------------------
+
+The setup repair sizes the drivers of the critical classes before it
+buffers them. The flow builds placed buffer trees for ``scan_en``, the
+internal reset, ``advance`` and the clock gate enables of 12 or more
+loads, and the repair buffers the other nets. The outline, pins, macro
+rows and channels are those of section 12, and the groups keep their
+places: each bank's capture register, window and SAD row in its
+channel, the reduction and ring control in the middle of the center
+band, the strip logic and results in the east. T5 placed 89,175 cells,
+and its routed layout holds 93,790 at 61.66% utilization.
+
+``advance`` is formed in one gate from its two source registers,
+``u_intake.starve_q`` and ``u_result.res_stall`` (section 9.1). They
+are not port registers, since their inputs come through logic, so the
+rule leaves them to placement, which put them at x = 266 and 366 um in
+T5. The plan assumes that the repair and the enable tree hold their
+paths, which reach 169 endpoints across the core, without a move of
+their own. T5 closed with no failing endpoint on them. In a scratch
+session on T5's routed database and the flow's extraction at SS, the
+paths from the two registers kept at least +62.7 ps, the worst from
+``res_stall`` to a window's clock gate enable. That session gives
++23.9 ps for the block's worst path, where the flow gives +24.4 ps.
+
+14.8 Clock tree
+---------------
+
+The designed upper levels of section 12.4 stay as they are, and the
+tree builder balances all taps together with its 30 ps skew bound.
+The flow moves the clock of three kinds of group only, each by buffers
+on a branch of its own so that the balanced tree is not disturbed: the
+launch registers of the SRAM inputs (section 14.4), the port gates
+(section 14.5), and a gate whose group spans the core and ends more
+than 5 ps before the mean, which takes up to two matching buffers.
+No other group has its clock moved.
+
+14.9 Hold at FF
+---------------
+
+Release 1.3 met hold at FF with +5.4 ps, the target of this grade too.
+The period does not enter the hold check, so the 1.5 GHz grade changes
+hold only through faster cells and the clock moves above. At FF the
+SLVT cells' shortest delays are 0.75 to 0.89 of LVT (0.83 on average),
+so a short path of a clock-to-Q and two gates, about 60 ps, loses
+about 10 ps when all its cells go SLVT. Hold is repaired after each
+setup repair and its swaps, to a 10 ps margin on estimated wires, and
+again on the routed layout to the +5 ps floor on the layout's
+extraction. T1 kept +6.1 ps on its routed layout and T5 +6.8 ps.
+
+14.10 Power and IR drop
+-----------------------
+
+Dynamic power scales with the clock, by 1.5/1.35 = 1.111, at the same
+activity per cycle. The estimate at T5's SLVT share is given in the
+following table, with release 1.3's figures from its sustained run at
+TT with extracted parasitics. The macros are counted once, with the
+specification estimates of section 14.1, which exceed the Liberty
+figures for the run's activity and bound the drop.
+
+=============================================  =============  ==================
+Item                                           1.3, 1.35 GHz  1.5 GHz, 12% SLVT
+=============================================  =============  ==================
+Standard cells, dynamic                        20.60 mW       22.89 mW
+Standard cells, leakage                        0.17 mW        0.27 mW
+SLVT internal energy                           -              0.39 mW
+Sizing and buffers, 2 to 4% of dynamic         -              0.5 to 0.9 mW
+Standard cells, total                          20.8 mW        24.1 to 24.5 mW
+Clock tree (within the total)                  5.18 mW        5.76 mW
+Idle, clock running, stream empty              1.54 mW        1.8 to 2.0 mW
+Idle share of full load                        7.48%          about 8%
+SRAM macros, specification estimates           73.0 mW        81.2 mW
+Total                                          93.8 mW        105.3 to 105.7 mW
+=============================================  =============  ==================
+
+The SLVT internal energy grows by about 0.047 mW for each point of
+share over the 3.66% of release 1.3, and the leakage by 0.012 mW. With
+4% of dynamic power in sizing and buffers the standard cells reach the
+25 mW target at about 21% SLVT, and with 2% at about 28%. The swap
+stops only at the 28% bar, so the target rests on the share that the
+layout reaches (12.0% in T5), not on a limit of the flow. The
+standard-cell power of the T5 layout has not been measured, and its
+93,790 cells are 6.7% more than release 1.3's.
+
+The idle power is mostly the clock tree with the gates closed
+(1.37 mW in release 1.3), which scales with the clock, plus the
+leakage. Change A adds no register or gate, so the gating is that of
+release 1.3 (99.75% of the flops behind a gate). The macro estimates
+are 17 x 4.45 + 2 x 2.23 + 1.12 = 81.2 mW. The static drop of a fixed
+grid scales with its currents, so a total of 105.7 / 93.8 = 1.13 times
+that of release 1.3 takes the drop from 0.85% to 0.96% on VDD and from
+0.62% to 0.70% on VSS, against the 2.5% limit. The macro stacks set
+the drop (section 12.3), and the grid is unchanged. These figures rest
+on the macro estimates and on an ideal feed at every M9 strap, and are
+estimates.
+
+14.11 Changes carried from release 1.3
+--------------------------------------
+
+Release 1.3 left three items open at its ports and macros. Release 2.0
+fixes them as follows:
+
+1. SRAM input slew. The SRAM inputs of release 1.3 reached about
+   332 ps at SS on the flow's extraction, past the end of the macros'
+   227 ps tables, so their timing there was extrapolated. Every SRAM
+   input pin is now held to 227 ps at SS, and the layout stages work to
+   200 ps so that routing keeps a margin (section 14.4).
+2. Output port slew. The ``scan_out`` ports of release 1.3 reached about
+   814 ps, with no limit. The constraints now set the library's 320 ps
+   on every output port in both modes, and the routed repair holds the
+   port drivers, like every standard-cell pin, to 256 ps at SS. The
+   scan output gates and buffers are sized by the repair, while the
+   port cells of the functional ports keep the rule's cells.
+3. Port registers and drivers. The worst result output of release 1.3
+   had an LVT SDFHx1 that drove the port's INVx8 directly (16.3 fF,
+   208.6 ps slew, 146.9 ps clock-to-output), chosen by no traced stage
+   (Sundance-SCD Runs, Run 09, section 7). The port cells now follow
+   the rule of section 14.5.
+
+The project's slew check (``make check-pin-slew``) measures every SRAM
+input and output port at each corner and mode on the routed layout. On
+T5 it passed, with the worst output port at 49.6 ps at SS, and on
+release 1.3's layout it fails (174 SRAM inputs over 227 ps, 7 output
+ports over 320 ps).
