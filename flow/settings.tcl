@@ -128,9 +128,10 @@ set slvt_limit        28.0
 # Port cells
 # Registers and drivers at the ports are chosen here and held in the
 # rows by their pins, so no later stage resizes or moves them. An output
-# register drives only its port's inverter and buffer, so a two-fold
-# drive is enough; an input register stays small, since its hold at FF
-# counts from a zero input delay.
+# register drives its port's inverter and buffer beside it, besides its
+# scan link and any feedback into the port logic, so a two-fold drive is
+# enough. An input register stays small, since its hold at FF counts
+# from a zero input delay.
 set port_output_register SDFHx2_ASAP7_75t_L
 set port_input_register  SDFHx1_ASAP7_75t_L
 set port_inverter        INVx3_ASAP7_75t_L

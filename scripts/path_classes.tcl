@@ -61,8 +61,9 @@ proc class_of {start end} {
 # ---------------------------------------------------------------------
 # Endpoints under the limit
 # ---------------------------------------------------------------------
+puts "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-            -slack_max [expr {$limit * 1e-12}]]
+            -slack_max $limit]
 array set count {}
 array set worst {}
 array set example {}
