@@ -32,7 +32,8 @@ RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-sizes floorplan place floorplan-check early image doc-image test FORCE \
-        cts route final gds equiv eco views net-slew buffer-counts clock-report doc-clock-image
+        cts route final gds equiv eco views net-slew buffer-counts clock-report doc-clock-image \
+        path-classes port-timing doc-vt-image
 all: place
 
 # ---------------------------------------------------------------------
@@ -274,6 +275,34 @@ doc-clock-image: $(LAYOUT_DIR)/final.odb
 	  $(LAYOUT_TOOL) -exit scripts/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
 	magick mvg:$(LAYOUT_DIR)/clock_tree.mvg -resize 900x -colors 64 -strip doc/clock_tree.png
+
+# Failing setup endpoints of a saved stage by path class, at SS; a
+# placed stage takes PATH_WIRES=placement PATH_CLOCK=ideal
+PATH_STAGE ?= 9_groute
+PATH_WIRES ?= global_routing
+PATH_CLOCK ?= propagated
+PATH_SLACK ?= 0
+
+path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb
+	PATH_STAGE=$(PATH_STAGE) PATH_WIRES=$(PATH_WIRES) PATH_CLOCK=$(PATH_CLOCK) PATH_SLACK=$(PATH_SLACK) \
+	  $(call run_layout,scripts/path_classes.tcl,$(LAYOUT_DIR)/path_classes_$(PATH_STAGE).log)
+	@cat $(LAYOUT_DIR)/reports/path_classes_$(PATH_STAGE).txt
+
+# Setup at SS and hold at FF of each port group, at both grades
+port-timing: $(LAYOUT_DIR)/final.odb
+	@for grade in 1500 1350; do for corner in SS FF; do \
+	  PORT_GRADE=$$grade PORT_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+	    $(LAYOUT_TOOL) -exit scripts/port_timing.tcl > $(LAYOUT_DIR)/port_timing_$${grade}_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/port_timing_$${grade}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(foreach grade,1500 1350,$(foreach corner,SS FF,$(LAYOUT_DIR)/reports/port_timing_$(grade)_$(corner).txt))
+
+# Drawing of the SLVT and port cells for the documents
+doc-vt-image: $(LAYOUT_DIR)/final.odb
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_FILE=$(LAYOUT_DIR)/vt_cells.mvg \
+	  $(LAYOUT_TOOL) -exit scripts/vt_picture.tcl > $(LAYOUT_DIR)/vt_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/vt_picture.log; exit 1; }
+	magick mvg:$(LAYOUT_DIR)/vt_cells.mvg -resize 900x -colors 64 -strip doc/vt_cells.png
 
 # Buffers and inverters by cause, and those new in each stage
 BUFFER_STAGES := 5_scan_swap 6_place 7_cts 8_cts_repair 9_groute 11_eco final

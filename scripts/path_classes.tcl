@@ -2,10 +2,11 @@
 # path_classes.tcl : failing setup endpoints by path class
 # =====================================================================
 
-# A record for the run notes, not a check. PATH_STAGE names the saved
-# stage, PATH_WIRES is placement, global_routing or a SPEF file, and
-# PATH_CLOCK is ideal or propagated. Setup at SS in the functional mode
-# of the grade that the flow closes; endpoints under PATH_SLACK ps count.
+# A record for the run notes, not a check (make path-classes).
+# PATH_STAGE names the saved stage, PATH_WIRES is placement,
+# global_routing or a SPEF file, and PATH_CLOCK is ideal or propagated.
+# Setup at SS in the functional mode of the grade that the flow closes;
+# endpoints under PATH_SLACK ps count.
 source flow/settings.tcl
 set layout $::env(LAYOUT_DIR)
 set stage  $::env(PATH_STAGE)
