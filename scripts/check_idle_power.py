@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =====================================================================
-# check_idle_power.py : idle standard-cell power against full load
+# check_idle_power.py : idle and full-load standard-cell power
 # =====================================================================
 
 import argparse
@@ -16,12 +16,39 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_library  # noqa: E402
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_([A-Z]+)$")
+NUMBER = r"[-+]?\d+\.?\d*(?:[eE][-+]?\d+)?"
+INSTANCE_POWER = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(\S+)\s*$")
+LEAKAGE_TOLERANCE = 1.0
+
+# Leakage of every modelled cell with its master. Cells without a Liberty
+# model are listed unless they are fillers or tapcells, so a missing
+# library shows up instead of reading as zero power.
+LEAKAGE_SCRIPT = """
+set modelled {}
+set physical 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell liberty_cell] ne "NULL"} {
+    lappend modelled $cell
+    puts "master $master [get_full_name $cell]"
+  } elseif {[[[sta::sta_to_db_inst $cell] getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical
+  } else {
+    puts "unmodelled $master [get_full_name $cell]"
+  }
+}
+puts "physical only $physical"
+puts "instance power [llength $modelled]"
+report_power -instances $modelled -digits 6
+puts "instance power end"
+"""
 
 
 # ---------------------------------------------------------------------
 # Power session
 # ---------------------------------------------------------------------
-def session_script(args, activity, scope):
+def session_script(args, activity, scope, leakage=False):
     platform = args.platform
     lines = [f"read_lef {args.tech_lef}"]
     lines += [f"read_lef {path}" for path in args.lef]
@@ -39,15 +66,16 @@ def session_script(args, activity, scope):
     lines += [f"{reader} -scope {scope} {activity}",
               "report_activity_annotation",
               "report_power -digits 6"]
-    return "\n".join(lines) + "\n"
+    text = "\n".join(lines) + "\n"
+    return text + LEAKAGE_SCRIPT if leakage else text
 
 
-def run_session(args, name, activity, scope):
+def run_session(args, name, activity, scope, leakage=False):
     os.makedirs(args.work, exist_ok=True)
     script = os.path.join(args.work, f"{name}.tcl")
     log = os.path.join(args.work, f"{name}.log")
     with open(script, "w") as handle:
-        handle.write(session_script(args, activity, scope))
+        handle.write(session_script(args, activity, scope, leakage))
     command = [args.openroad, "-no_init", "-threads", str(args.threads), "-exit", script]
     with open(log, "w") as handle:
         try:
@@ -59,17 +87,86 @@ def run_session(args, name, activity, scope):
         return status, handle.read(), log
 
 
-def power_groups(text):
-    """Total power of each group in W, from the last power report."""
+def power_groups(text, column=4):
+    """Power of each group in W, from the last power report.
+
+    Column 1 is internal, 2 switching, 3 leakage and 4 the total.
+    """
     groups = {}
     for line in text.splitlines():
         fields = line.split()
         if len(fields) >= 5 and fields[0] in GROUPS:
             try:
-                groups[fields[0]] = float(fields[4])
+                groups[fields[0]] = float(fields[column])
             except ValueError:
                 continue
     return groups
+
+
+def flavor(master):
+    """Threshold flavor of a standard cell, None for a macro."""
+    match = STANDARD_CELL.search(master)
+    if match is None:
+        return None
+    return cell_library.vt_of(master) or match.group(1)
+
+
+def instance_leakage(text):
+    """Leakage in W by flavor, with the macros under None, from the instance report.
+
+    Returns the sums and a list of problems. Every line between the
+    section marks must parse and every instance must have a master.
+    """
+    problems = []
+    masters = {}
+    unmodelled = []
+    for line in text.splitlines():
+        if line.startswith("master "):
+            fields = line.split(maxsplit=2)
+            masters[unescape(fields[2])] = fields[1]
+        elif line.startswith("unmodelled "):
+            unmodelled.append(line.split(maxsplit=2)[1:])
+    if unmodelled:
+        master, name = unmodelled[0]
+        problems.append(f"no Liberty model for {name} ({master}) and {len(unmodelled) - 1} other cells")
+
+    start = re.search(r"^instance power (\d+)\s*$", text, re.M)
+    end = re.search(r"^instance power end\s*$", text, re.M)
+    if start is None or end is None or end.start() < start.end():
+        problems.append("no instance power report")
+        return {}, problems
+    expected = int(start.group(1))
+
+    sums = {}
+    rows = 0
+    for line in text[start.end():end.start()].splitlines():
+        if not line.strip() or line.lstrip().startswith(("Internal", "Power", "---")):
+            continue
+        match = INSTANCE_POWER.match(line)
+        if match is None:
+            problems.append(f"unparsed line in the instance power report: {line.strip()}")
+            continue
+        name = unescape(match.group(5))
+        if name not in masters:
+            problems.append(f"{name} in the instance power report has no master")
+            continue
+        key = flavor(masters[name])
+        sums[key] = sums.get(key, 0.0) + float(match.group(3))
+        rows += 1
+    if rows != expected:
+        problems.append(f"{rows} of {expected} cells in the instance power report")
+    return sums, problems
+
+
+def unescape(name):
+    """Instance name without the escapes that the power report adds."""
+    return name.replace("\\", "")
+
+
+def apart(first, second):
+    """Difference in percent of the larger figure."""
+    larger = max(abs(first), abs(second))
+    return 0.0 if larger == 0.0 else 100.0 * abs(first - second) / larger
 
 
 def annotation(text):
@@ -86,7 +183,7 @@ def annotation(text):
 # ---------------------------------------------------------------------
 def main():
     platform = cell_library.PLATFORM
-    parser = argparse.ArgumentParser(description="Idle standard-cell power against full load, from two activities.")
+    parser = argparse.ArgumentParser(description="Idle standard-cell power against full load, and the full-load split and limit.")
     parser.add_argument("def_file", help="routed DEF, or a placed one while developing")
     parser.add_argument("--idle", required=True, help="VCD or SAIF of the idle run")
     parser.add_argument("--idle-scope", default="idle_tb/dut")
@@ -95,6 +192,8 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics; without them wires are estimated from placement")
     parser.add_argument("--sdc", default="constraints/sundance_scd_func.sdc")
     parser.add_argument("--maximum", type=float, default=15.0, help="largest idle share in percent")
+    parser.add_argument("--load-maximum-mw", type=float,
+                        help="largest standard-cell power at full load in mW (default: not judged)")
     parser.add_argument("--minimum-annotated", type=float, default=95.0,
                         help="least share of pins with activity from the file, in percent")
     parser.add_argument("--corner", default="TT", help="Liberty corner of the power figures")
@@ -129,7 +228,8 @@ def main():
     # Both sessions side by side
     runs = {"idle": (args.idle, args.idle_scope), "load": (args.load, args.load_scope)}
     with ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {name: pool.submit(run_session, args, name, *run) for name, run in runs.items()}
+        futures = {name: pool.submit(run_session, args, name, *run, leakage=(name == "load"))
+                   for name, run in runs.items()}
         results = {name: future.result() for name, future in futures.items()}
 
     figures = {}
@@ -162,7 +262,53 @@ def main():
     print(f"corner     {args.corner}, {parasitics}")
     passed = share <= args.maximum
     print(f"{'PASS' if passed else 'FAIL'}  idle power     {share:.2f} % of full load (at most {args.maximum:.0f} %)")
-    return 0 if passed else 1
+    load_passed = load_power(args, results["load"], figures["load"])
+    return 0 if passed and load_passed else 1
+
+
+# ---------------------------------------------------------------------
+# Full-load split and limit
+# ---------------------------------------------------------------------
+def load_power(args, result, figure):
+    _, text, log = result
+    cells, groups, _ = figure
+    leakage_groups = power_groups(text, column=3)
+    leakage, problems = instance_leakage(text)
+    missing = [name for name in GROUPS if name not in leakage_groups]
+    if missing:
+        problems.append(f"no leakage column for {', '.join(missing)}")
+    if problems:
+        for problem in problems[:5]:
+            print(f"FAIL  load power     {problem}, see {log}")
+        return False
+
+    # Leakage by flavor against the group report
+    standard = sum(value for key, value in leakage.items() if key is not None)
+    reported = sum(leakage_groups[name] for name in ("Sequential", "Combinational", "Clock"))
+    total = sum(leakage.values())
+    standard_apart = apart(standard, reported)
+    total_apart = apart(total, leakage_groups["Total"])
+    print(f"leakage    {standard * 1e3:.4g} mW standard cells and {total * 1e3:.4g} mW with macros by instance, "
+          f"{standard_apart:.2f} % and {total_apart:.2f} % from the group report (at most {LEAKAGE_TOLERANCE:.0f} %)")
+    if max(standard_apart, total_apart) > LEAKAGE_TOLERANCE:
+        print(f"FAIL  load power     leakage by instance and by group are more than "
+              f"{LEAKAGE_TOLERANCE:.0f} % apart, see {log}")
+        return False
+
+    # Dynamic power by group, leakage by flavor
+    dynamic = {name: groups.get(name, 0.0) - leakage_groups[name] for name in ("Clock", "Sequential", "Combinational")}
+    flavors = ["LVT", "SLVT"] + sorted(key for key in leakage if key not in (None, "LVT", "SLVT"))
+    parts = [f"{name.lower()} {value * 1e3:.3f}" for name, value in dynamic.items()]
+    parts += [f"leakage {key} {leakage.get(key, 0.0) * 1e3:.4g}" for key in flavors]
+    print(f"load split {', '.join(parts)} mW (groups without leakage)")
+
+    if args.load_maximum_mw is None:
+        print(f"NOTE  load power     {cells * 1e3:.3f} mW standard cells at full load, not judged (no limit given)")
+        return True
+    passed = cells * 1e3 <= args.load_maximum_mw
+    print(f"{'PASS' if passed else 'FAIL'}  load power     {cells * 1e3:.3f} mW standard cells at full load "
+          f"(at most {args.load_maximum_mw:g} mW)")
+    return passed
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # =====================================================================
-# test_idle_power.py : idle power check on eight gated flops
+# test_idle_power.py : idle and full-load power on eight gated flops
 # =====================================================================
 
 import pathlib
@@ -9,12 +9,19 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "scripts"))
+import cell_library  # noqa: E402
+
 CYCLES = 200
 HALF_PERIOD_PS = 370
 
 
 def instance_pins():
-    """Each instance with its pins and their nets, from the case layout."""
+    """Each instance with its pins and their nets, from the case layout.
+
+    The layout with two flavors has the same nets, so the activity
+    written here fits both.
+    """
     text = (CASES / "power_small.def").read_text()
     pins = {}
     for net, body in re.findall(r"^\s*- (\S+) ((?:\( \S+ \S+ \) )+)", text.split("NETS")[1], re.M):
@@ -66,8 +73,8 @@ def write_vcd(path, scope, enabled):
     return path
 
 
-def run_check(tmp_path, idle, load, *extra):
-    command = [sys.executable, str(ROOT / "scripts" / "check_idle_power.py"), str(CASES / "power_small.def"),
+def run_check(tmp_path, idle, load, *extra, layout=CASES / "power_small.def"):
+    command = [sys.executable, str(ROOT / "scripts" / "check_idle_power.py"), str(layout),
                "--sdc", str(CASES / "power_small.sdc"), "--idle", str(idle), "--idle-scope", "tb/dut",
                "--load", str(load), "--load-scope", "tb/dut", "--work", str(tmp_path / "work"), *extra]
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
@@ -80,6 +87,7 @@ def test_gated_idle_passes(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "PASS  idle power" in result.stdout
     assert "wires estimated from placement" in result.stdout
+    assert "NOTE  load power" in result.stdout and "not judged (no limit given)" in result.stdout
 
 
 def test_open_gate_when_idle_fails(tmp_path):
@@ -102,3 +110,99 @@ def test_missing_activity_fails(tmp_path):
     result = run_check(tmp_path, tmp_path / "absent.vcd", load)
     assert result.returncode == 1
     assert "does not exist" in result.stdout
+
+
+# ---------------------------------------------------------------------
+# Full-load split and limit
+# ---------------------------------------------------------------------
+def activities(tmp_path):
+    return (write_vcd(tmp_path / "idle.vcd", "tb/dut", enabled=False),
+            write_vcd(tmp_path / "load.vcd", "tb/dut", enabled=True))
+
+
+def split(stdout):
+    """Figures of the split line by name, in mW."""
+    line = next(line for line in stdout.splitlines() if line.startswith("load split"))
+    return {name: float(value) for name, value in re.findall(r"(\w[\w ]*?) (\d[\d.]*(?:e-\d+)?)", line[10:])}
+
+
+def rvt_layout(tmp_path):
+    text = (CASES / "power_vt.def").read_text().replace("BUFx2_ASAP7_75t_SL", "BUFx2_ASAP7_75t_R")
+    path = tmp_path / "power_rvt.def"
+    path.write_text(text)
+    return path
+
+
+def test_load_under_limit_passes(tmp_path):
+    result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "25", layout=CASES / "power_vt.def")
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"^PASS  load power     0\.0\d\d mW standard cells at full load \(at most 25 mW\)$",
+                     result.stdout, re.M), result.stdout
+    figures = split(result.stdout)
+    assert figures["leakage LVT"] > 0.0 and figures["leakage SLVT"] > 0.0, result.stdout
+    assert figures["clock"] > 0.0 and figures["sequential"] > 0.0, result.stdout
+    assert "0.00 % and 0.00 % from the group report" in result.stdout
+
+
+def test_load_over_limit_fails(tmp_path):
+    result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "0.02", layout=CASES / "power_vt.def")
+    assert result.returncode == 1
+    assert "PASS  idle power" in result.stdout
+    assert re.search(r"^FAIL  load power     0\.0\d\d mW standard cells at full load \(at most 0\.02 mW\)$",
+                     result.stdout, re.M), result.stdout
+
+
+def test_other_flavor_has_own_leakage(tmp_path):
+    platform = cell_library.PLATFORM
+    lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
+    libraries = cell_library.cell_libraries(platform, vts=("LVT", "SLVT", "RVT"), corner="TT")
+    options = [word for path in lefs for word in ("--lef", path)]
+    options += [word for path in libraries for word in ("--liberty", path)]
+    result = run_check(tmp_path, *activities(tmp_path), *options, layout=rvt_layout(tmp_path))
+    assert result.returncode == 0, result.stdout
+    figures = split(result.stdout)
+    assert figures["leakage RVT"] > 0.0 and figures["leakage SLVT"] > 0.0, result.stdout
+
+
+def test_cell_without_model_fails(tmp_path):
+    platform = cell_library.PLATFORM
+    lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
+    options = [word for path in lefs for word in ("--lef", path)]
+    result = run_check(tmp_path, *activities(tmp_path), *options, layout=rvt_layout(tmp_path))
+    assert result.returncode == 1
+    assert "FAIL  load power     no Liberty model for buf_0 (BUFx2_ASAP7_75t_R) and 0 other cells" in result.stdout
+
+
+def filtered_openroad(tmp_path, edit):
+    """The real session, with its log passed through an edit of each line."""
+    wrapper = tmp_path / "openroad_edited"
+    wrapper.write_text(f"#!{sys.executable}\n"
+                       "import re, subprocess, sys\n"
+                       "result = subprocess.run(['openroad'] + sys.argv[1:], capture_output=True, text=True)\n"
+                       "for line in result.stdout.splitlines():\n"
+                       f"    line = {edit}\n"
+                       "    if line is not None:\n"
+                       "        print(line)\n"
+                       "sys.exit(result.returncode)\n")
+    wrapper.chmod(0o755)
+    return str(wrapper)
+
+
+def test_missing_instance_report_fails(tmp_path):
+    wrapper = filtered_openroad(tmp_path, "None if line.startswith('instance power end') else line")
+    result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "25", "--openroad", wrapper,
+                       layout=CASES / "power_vt.def")
+    assert result.returncode == 1
+    assert "FAIL  load power     no instance power report" in result.stdout
+    assert "PASS  load power" not in result.stdout
+
+
+def test_leakage_mismatch_fails(tmp_path):
+    # Leakage of the clock gate raised tenfold in the instance report only
+    edit = r"re.sub(r'^(\s*\S+\s+\S+\s+)(\S+)(\s+\S+\s+gate_0)$', " \
+           r"lambda m: m.group(1) + f'{float(m.group(2)) * 10:e}' + m.group(3), line)"
+    result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "25",
+                       "--openroad", filtered_openroad(tmp_path, edit), layout=CASES / "power_vt.def")
+    assert result.returncode == 1
+    assert "FAIL  load power     leakage by instance and by group are more than 1 % apart" in result.stdout
+    assert "PASS  load power" not in result.stdout
