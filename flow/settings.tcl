@@ -300,8 +300,10 @@ set scan_head_hold_extra 10
 set eco_rounds        3
 # Hold slack at FF that the routed layout keeps on its own extraction.
 # Repair before routing keeps only the hold margin on estimated wires,
-# and extraction takes up to 8 ps of it.
-set eco_hold_floor    5
+# and extraction takes up to 8 ps of it. Sign-off read 2.1 ps less than
+# this extraction on an SRAM address input of trial T5 (Run 11), so the
+# floor stands 3 ps above the +5 ps target.
+set eco_hold_floor    8
 # Slew at standard-cell pins that the routed layout keeps on its own
 # extraction, 80 % of the 320 ps limit at SS. Repair before routing
 # holds the limit on estimated wires, which showed the wide nets of
