@@ -9,7 +9,8 @@ Sundance-SCD Runs
 Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its figures. Timing is at the SS
 corner (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the macros
-and the 22 ps setup uncertainty. Placed timing uses ideal clocks.
+and the 22 ps setup uncertainty, against 740 ps up to Run 10 and 666 ps
+from Run 11 on. Placed timing uses ideal clocks.
 Cells are standard cells without taps and macros, counted after
 placement and after routing, with the 880 spare cells from Run 09 on. Run 01 stopped at placement, and the
 placed counts of Run 05 were not recorded. Utilization counts cells,
@@ -200,3 +201,17 @@ taps and macros over the core.
      - 0
      - 414.72 x 259.20
      - 61.47
+   * - `11 grade 1.5 GHz, T5 <11_grade_1500.rst>`_
+     - c052c08
+     - routed, flow's extraction
+     - 2
+     - 79,554
+     - 89,175
+     - 93,790
+     - +24.4
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.66

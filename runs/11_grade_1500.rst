@@ -1,0 +1,234 @@
+.. =====================================================================
+.. 11_grade_1500.rst : trials of the 1.5 GHz grade, release 2.0
+.. =====================================================================
+
+=====================================================
+Run 11: Trials of the 1.5 GHz Grade for Release 2.0
+=====================================================
+
+Release 2.0 closes one layout at 1.5 GHz (666 ps) in the floorplan, pin
+plan and macro placement of release 1.3, with engineering change A in
+the RTL, and signs it off at both grades (Sundance-SCD Specification,
+section 14). The flow reads the 1.5 GHz functional constraints. Five
+trials were built, each from synthesis to the routed layout, and each
+change was judged at placement and global route first. Timing is setup
+at SS in the functional mode. Placed timing uses ideal clocks; the
+global-route figures use the propagated clock on global-route wires.
+The routed figures are the flow's own extraction, before sign-off.
+
+1. Trial T1: the release 1.3 flow at 666 ps
+===========================================
+
+Commit 0434caf. Synthesis at 666 ps gave 79,554 cells (76,910 in
+release 1.3 at 740 ps). It warned that the clock was missed by 20 ps by
+its own estimate, on the ``pix_tready`` output. Placement met the clock
+but for one scan input path (-2.3 ps). After the tree the worst slack
+was -60.1 ps, after global route -58.6 ps, and the routed repair ended
+at -42.9 ps with hold at +6.1 ps at FF.
+
+Failing endpoints by class (``scripts/path_classes.tcl``), after global
+route:
+
+.. code-block:: text
+
+   class                                        endpoints   worst_ps  worst path
+   port input                                           1       -6.2  scan_in[14] -> u_search.u_window[8].u_sad_window.offset_q[2]$_DFF_P_/SI
+   port input to clock gate                             2      -49.3  res_tready -> u_result.u_cg_entry.u_icg/ENA
+   port output                                          2      -45.4  u_result.res_tlast$_SDFFE_PP0P_/QN -> res_tlast
+   u_decimate to u_decimate                             2      -34.0  u_decimate.pair_sum_q[5]$_DFFE_PP_/QN -> u_decimate.dw_data[7]$_DFFE_PP_/D
+   u_intra to u_intra                                   2       -7.5  u_intra.u_line_above.top_samples[7]$_DFFE_PP_/QN -> u_intra.u_intra_ref.left_sum_q[9]$_DFFE_PP_/D
+   u_search.u_window to u_search.u_current              7       -5.5  u_search.u_window[4].u_sad_window.offset_q[3]$_DFF_P_/QN -> u_search.u_current[2].row_q[13]$_DFF_P_/D
+
+The causes, read from the paths:
+
+- ``res_tready`` into the result queue's clock gates. The port's ready
+  selects the output load directly, so it reaches the enables of two
+  clock gates through four cells. The gates stood at x = 182 and 366 um,
+  the port at x = 420 um, and the gates' own setup is 44 to 52 ps. The
+  logic took 168 ps, where 666 - 370 - 22 ps of uncertainty and the
+  gate's setup leave about 110 ps after the gate's earlier clock.
+- Result outputs. The ``res_tlast`` and ``res_tvalid`` registers stood at
+  x = 237 um, 180 um from their pins, and were clocked 72 ps after the
+  mean. From the clock pin to the port the path took 253 ps through the
+  register, an inverter, a repair buffer and the port buffer.
+- Scan inputs. The chains were stitched in strips across the die, so a
+  chain's first flop could stand anywhere; the functional mode times
+  the port's path to its scan input (370 ps budget).
+- Decimation. ``pair_sum_q`` launches into the half-sum SRAM and into the
+  decimation adders. The SRAM launch delay had put a 48 ps buffer on its
+  clock, and two hold buffers of the SRAM input stood ahead of the
+  fan-out, on the adder path too.
+- The intra and search paths were 5 to 8 ps short, within reach of
+  SLVT and sizing.
+
+The SRAM inputs were not limited: 1,161 of the 4,871 SRAM input pins
+were over 227 ps at global route (worst 560 ps on ``wd_in`` of bank 16).
+
+2. Trial T2: port cells, SRAM slew limit, launch delay bound
+============================================================
+
+The changes, each for a class of T1:
+
+- Port cells (``flow/port_cells.tcl``). Every register that a port
+  reaches, or that drives a port, through buffers and inverters alone,
+  and every clock gate whose enable a port reaches within eight cells,
+  is given the rule's cell (output register ``SDFHx2``, input register
+  ``SDFHx1``, inverter ``INVx3``, port buffer ``BUFx4``, all LVT) and is
+  put in the rows next to its pin before global placement, held there
+  and kept from resizing.
+- Scan chain ends. Each chain starts with the flop nearest its scan
+  input port, and its output gate and buffer stand by its output port.
+- SRAM launch delay. A delay buffer that takes the launching registers'
+  other paths under 30 ps of setup slack is taken out again.
+- SRAM input slew. The layout stages read copies of the SRAM views with
+  a 200 ps limit on every input (``flow/sram_liberty.py``), and the
+  routed repair no longer leaves the SRAM inputs out.
+
+The first T2 build put the scan input buffers of chains 8 and 9 at the
+east edge: the port driver rule also walked the supply ports' nets and
+took the last buffer there. With supply nets left out, T2 placed at
+-44.4 ps (the SRAM slew buffers added 3,500 cells), reached -38.4 ps
+after global route and -21.9 ps routed, hold +6.2 ps:
+
+.. code-block:: text
+
+   class                                        endpoints   worst_ps  worst path
+   port input                                           3       -9.1  scan_in[8] -> u_reset.rst_port$_DFF_P_/SI
+   port input to clock gate                             2      -27.7  res_tready -> u_result.u_cg_entry.u_icg/ENA
+   sram input                                           3       -2.6  u_search.u_ring.u_lane[17].sample_n_q[2]$_DFF_P_/QN -> u_search.u_ring.u_bank[0].u_sram.u_macro/wd_in[138]
+   u_intra to u_intra                                   1       -0.7  u_intra.u_line_above.top_samples[33]$_DFFE_PP_/QN -> u_intra.u_intra_ref.top_sum_q[8]$_DFFE_PP_/D
+   u_search to u_search                                 2       -4.7  u_search.prepared_wd_q[3]$_DFFE_PP_/QN -> u_search.read_address_q[6]$_DFFE_PP_/D
+   u_search.u_row to u_search.u_row                     2       -4.8  u_search.u_row[14].u_sad_row.term_step_q$_DFF_P_/QN -> u_search.u_row[14].u_sad_row.shadow_q[10]$_DFF_P_/D
+   u_search.u_sad_reduce to u_search.u_sad_reduce        55      -21.2  u_search.u_sad_reduce.stage_a_q[34]$_DFF_P_/QN -> u_search.u_sad_reduce.stage_b_q[0]$_DFF_P_/D
+
+The result outputs and the decimation class were gone. The entry gate
+of the result queue now stood at the edge, but its 65 registers did
+not, so the tree hung the gate on a tap 176 ps ahead of the mean
+arrival to reach them. The scan heads at their ports carried the 30 ps
+of extra hold margin that release 1.3 gave the heads for a long
+estimated link, which is no longer there.
+
+3. Trials T3 to T5: gates with their registers, SLVT by path
+============================================================
+
+T3 added:
+
+- A port gate stands at the edge with its registers when it has at
+  most 96 of them, and takes the SLVT ``ICGx2``, whose enable setup is
+  about 10 ps shorter than the LVT gates'.
+- SLVT by path (``flow/vt_swap.tcl``). Ahead of each setup repair, the
+  LVT cells of every path under the setup margin take their SLVT twin,
+  slowest stage first, until the swapped cells would have gained the
+  path's deficit at 20% of their delay. Port cells stay LVT.
+- The scan heads' extra hold margin went from 30 to 10 ps.
+
+T3 placed at +32.4 ps, reached +1.3 ps after the tree and +13.9 ps
+after global route, and +16.1 ps routed with hold +6.9 ps. The routed
+repair stopped on two misses: its setup floor was still the +20 ps of
+release 1.3, and four ``scan_en`` tree leaves stayed over the 256 ps
+slew target in both modes. T4 set the floor to 10 ps (the grade's
+target is 0 ps, and sign-off read up to 6.4 ps more than the flow in
+Runs 08 and 09) and allowed three rounds; the four leaves stayed over.
+Each had 33 loads and 53 to 66 fF of wire: the 33rd load was a scan
+output gate, which now stands at the east edge but took its scan
+enable from the leaf of its chain's last flop. T5 connects each output
+gate to the leaf of the flop nearest to it.
+
+4. Trial T5
+===========
+
+Commit c052c08. Every stage met its margin, and the routed repair
+needed one round (17 nets). After global route, three endpoints were
+under +20 ps, none under 0:
+
+.. code-block:: text
+
+   class                                        endpoints   worst_ps  worst path
+   port input to clock gate                             1       14.3  res_tready -> u_result.u_cg_output.u_icg/ENA
+   sram input                                           1       13.3  u_search.u_ring.u_lane[9].sample_n_q[4]$_DFF_P_/QN -> u_search.u_ring.u_bank[8].u_sram.u_macro/wd_in[76]
+   u_intra to u_intra                                   1       18.1  u_intra.gen_lane[1].u_lane.level_two_q[2][14]$_DFF_P_/QN -> u_intra.gen_lane[1].u_lane.pair_q[1][13]$_DFF_P_/D
+
+The project's slew check of the SRAM inputs and output ports
+(``make check-pin-slew``) passed at SS, TT and FF in both modes on the
+routed layout and its extraction:
+
+.. code-block:: text
+
+   PASS  pin slew  SS func  0 of 4891 SRAM inputs over (worst 91.9 ps at u_decimate.u_half_sums.u_macro/wd_in[62]), 0 of 84 output ports over (worst 49.6 ps at res_tdata[10])
+   PASS  pin slew  FF func  0 of 4891 SRAM inputs over (worst 47.2 ps at u_search.u_ring.u_bank[10].u_sram.u_macro/wd_in[70]), 0 of 84 output ports over (worst 26.3 ps at res_tdata[10])
+
+On release 1.3's layout the same check fails, with 174 SRAM inputs
+over 227 ps at SS (worst 341.3 ps) and 7 output ports over 320 ps
+(``scan_out[6]`` at 666.2 ps).
+
+5. Figures
+==========
+
+The figures of each trial, from the flow's reports (routed: the flow's
+extraction before sign-off):
+
+=====  ======  ===========  ======  ===========  ==========  ==========  ===========  ==========  ==========
+Trial  Synth   Placed       SLVT    Placed WNS   Tree WNS    Route WNS   Routed WNS   Hold, FF    Misses
+=====  ======  ===========  ======  ===========  ==========  ==========  ===========  ==========  ==========
+T1     79,554  86,557       5.5%    -2.3 ps      -60.1 ps    -58.6 ps    -42.9 ps     +6.1 ps     1
+T2     79,554  89,813       6.7%    -44.4 ps     -28.4 ps    -38.4 ps    -21.9 ps     +6.2 ps     3
+T3     79,554  89,175       7.8%    +32.4 ps     +1.3 ps     +13.9 ps    +16.1 ps     +6.9 ps     2
+T4     79,554  89,175       7.8%    +32.4 ps     +1.3 ps     +13.9 ps    +16.2 ps     +6.9 ps     2
+T5     79,554  89,175       7.8%    +32.4 ps     +1.3 ps     +12.7 ps    +24.4 ps     +6.8 ps     0
+T6     79,554  89,175       7.8%    +32.4 ps     +1.3 ps     +12.7 ps    +24.4 ps     +9.1 ps     0
+=====  ======  ===========  ======  ===========  ==========  ==========  ===========  ==========  ==========
+
+T5's routed layout has 93,790 cells, 12.0% of them SLVT, at 61.66%
+utilization, with no router violation. T6 (section 6) differs only in
+the routed repair's hold floor.
+
+6. Sign-off timing of T5, and trial T6
+======================================
+
+The timing group of both sign-off configurations was run on T5's routed
+layout, each with its own output folder. Both passed all 8 checks
+(parasitics, corners, slack, electrical, clocks, sdc, constrained,
+exceptions), with the SRAM paths marked as estimates:
+
+.. code-block:: text
+
+   sundance_scd_1500: period_ns=0.666 setup_slack_ns=0.023255 hold_slack_ns=0.004713 port_skew_ns=0.0321 clock_slew_ps=43.5
+   sundance_scd:      period_ns=0.74  setup_slack_ns=0.097255 hold_slack_ns=0.004713 port_skew_ns=0.0321 clock_slew_ps=43.5
+   SIGNOFF PARTIAL sundance_scd_1500 (not signed off): 8 passed; not run: lock, design, ...
+
+The hold slack at FF, +4.7 ps on ``addr_in[4]`` of ring bank 9 (its
+launching register ``u_search.u_ring.address_n_q[76]``), was 2.1 ps
+under the flow's own extraction (+6.8 ps) and 0.3 ps under the +5 ps
+target. The routed repair's hold floor went from 5 to 8 ps. T6, built
+so at commit 89edf73, keeps +9.1 ps of hold and +24.4 ps of setup on the
+flow's extraction with 93,798 routed cells (8 more). The port skew of
+32.1 ps is within the 33.3 ps (5% of 666 ps) that the clocks check
+allows at 1.5 GHz, with 1.2 ps to spare; release 1.3 had 18.7 ps.
+
+The port groups of T5 on the flow's extraction (``make port-timing``),
+setup at SS and hold at FF:
+
+===============  =============  =============  ===========
+Port group       Setup, 1.5     Setup, 1.35    Hold, FF
+===============  =============  =============  ===========
+Pixel inputs     +102.9 ps      +176.9 ps      +14.7 ps
+``pix_tready``   +112.8 ps      +186.8 ps      +65.5 ps
+``res_tready``   +23.9 ps       +97.9 ps       +6.1 ps
+Result outputs   +80.4 ps       +154.4 ps      +42.6 ps
+``rst_n``        +38.7 ps       +112.7 ps      +34.7 ps
+Scan inputs      +40.2 ps       +114.2 ps      +26.4 ps
+===============  =============  =============  ===========
+
+At 1.35 GHz the result outputs keep +154.4 ps of setup against +48.9 ps
+in release 1.2, since their registers now stand by their pins. The
+pixel inputs' hold at FF is +14.7 ps against +24.4 ps in release 1.2:
+their registers also stand by their pins, so the hold that the port's
+zero input delay asks for comes from the repair's padding alone, which
+stops at its margin.
+
+7. Not run
+==========
+
+No RTL change was needed: every class closed by a physical fix. The
+whole sign-off run of either grade had not been made when this record
+was written; the timing group of both configurations ran on T5 only.
