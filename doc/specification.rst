@@ -1391,8 +1391,11 @@ SLVT cells' shortest delays are 0.75 to 0.89 of LVT (0.83 on average),
 so a short path of a clock-to-Q and two gates, about 60 ps, loses
 about 10 ps when all its cells go SLVT. Hold is repaired after each
 setup repair and its swaps, to a 10 ps margin on estimated wires, and
-again on the routed layout to the +5 ps floor on the layout's
-extraction. T1 kept +6.1 ps on its routed layout and T5 +6.8 ps.
+again on the routed layout to a floor on the layout's extraction.
+T1 kept +6.1 ps on its routed layout and T5 +6.8 ps, but sign-off read
++4.7 ps on T5 at an SRAM address input, 2.1 ps less than the flow.
+The floor is therefore 8 ps, 3 ps above the target, and T6 keeps
++9.1 ps on the flow's extraction (Sundance-SCD Runs, Run 11).
 
 14.10 Power and IR drop
 -----------------------
