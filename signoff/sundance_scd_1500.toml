@@ -22,6 +22,12 @@ sdc  = ["constraints/sundance_scd_1500_func.sdc"]
 name = "scan_shift"
 sdc  = ["constraints/sundance_scd_scan_shift.sdc"]
 
+# The sustained run gives the activity for power at this grade's period.
+# The bench takes the first period plusarg that it finds, and the one
+# that the runs add last is the design's 0.74 ns.
+[power]
+workload = "test=workload +period_ns=0.666"
+
 # Macros, with the project's own behavioral models
 [[macro]]
 name  = "fakeram7_256x256"
