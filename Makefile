@@ -103,7 +103,7 @@ $(LAYOUT_DIR)/2_macros.odb: $(STAMPS)/2_macros.sha
 	$(call run_layout,flow/macros.tcl,$(LAYOUT_DIR)/2_macros.log)
 
 $(STAMPS)/3_pins.sha: $(LAYOUT_DIR)/2_macros.odb FORCE
-	$(call stamp,flow/pins.tcl $(SETTINGS) $(LAYOUT_DIR)/2_macros.odb)
+	$(call stamp,flow/pins.tcl flow/pin_plan.txt $(SETTINGS) $(LAYOUT_DIR)/2_macros.odb)
 
 $(LAYOUT_DIR)/3_pins.odb: $(STAMPS)/3_pins.sha
 	$(call run_layout,flow/pins.tcl,$(LAYOUT_DIR)/3_pins.log)

@@ -63,6 +63,22 @@ set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site
 
 puts [format "Floorplan: scan cells %.0f um2, macros %.0f um2, routed estimate %.0f um2" \
         $cell_area $macro_area $routed_area]
+puts [format "Floorplan: core by estimate %.3f x %.3f um" $core_width $core_height]
+
+# A core kept from an earlier release overrides the estimate, so that
+# the block keeps its slot at the level above
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  set rows [expr {round($core_height / $row_height)}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 2} {
+    error "floorplan: kept core height $core_height um is not an even number of rows"
+  }
+  if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+    error "floorplan: kept core width $core_width um is not a whole number of sites"
+  }
+  puts [format "Floorplan: core kept at %.3f x %.3f um, %.1f %% of it by the routed estimate" \
+          $core_width $core_height [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
+}
 puts [format "Floorplan: core %.3f x %.3f um, %d rows, aspect %.3f" \
         $core_width $core_height $rows [expr {$core_width / $core_height}]]
 

@@ -33,9 +33,28 @@ set band_top    [expr {$band_top - 2 * $macro_halo}]
 
 set west_names [lmap port [get_ports $west_pins] { get_name $port }]
 set east_names [lmap port [get_ports $east_pins] { get_name $port }]
-set_io_pin_constraint -pin_names $west_names -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $east_names -region right:$band_bottom-$band_top
-place_pins -hor_layers $pin_layer -ver_layers M5
+
+# A kept pin plan puts every signal port where it was; without one the
+# ports are placed in the band, on their edges
+if {$pin_plan ne ""} {
+  set plan [open $pin_plan]
+  set placed {}
+  foreach line [split [read $plan] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line port layer x y width height
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $port
+  }
+  close $plan
+  foreach port [concat $west_names $east_names] {
+    if {$port ni $placed} { error "pins: $port is not in $pin_plan" }
+  }
+  puts "Pins: [llength $placed] ports placed from $pin_plan"
+} else {
+  set_io_pin_constraint -pin_names $west_names -region left:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names $east_names -region right:$band_bottom-$band_top
+  place_pins -hor_layers $pin_layer -ver_layers M5
+}
 
 write_db  $layout/3_pins.odb
 write_def $layout/3_pins.def

@@ -62,6 +62,9 @@ set cell_growth     0.08
 # Part of that growth still to come once the design is placed
 set growth_after_placement 0.03
 set core_margin     2.16
+# Release 2.0 keeps the core of release 1.3, width and height in um, so
+# that the block drops into the same slot; empty sizes the core above
+set core_size       {414.720 259.200}
 set channel_minimum 14.0
 
 # Macro rows, west to east
@@ -96,6 +99,9 @@ set scan_twin {
 set west_pins  {pix_* clk rst_n scan_en scan_in*}
 set east_pins  {res_* refresh_pulse scan_out*}
 set pin_layer  M4
+# Release 2.0 keeps the pin plan of release 1.3, written from its routed
+# DEF by scripts/pin_plan.py; empty places the pins by the edges above
+set pin_plan   flow/pin_plan.txt
 
 # ---------------------------------------------------------------------
 # Power grid
