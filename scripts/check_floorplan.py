@@ -138,14 +138,18 @@ def parse_statement(design, section, text):
             "halo": tuple(float(value) for value in halo.groups()) if halo else None,
         }
     elif section == "PINS":
-        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
         layer = re.search(r"\+ LAYER (\w+)", text)
+        rect = re.search(r"\+ LAYER \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         net = re.search(r"\+ NET (\S+)", text)
         if re.search(r"\+ USE (POWER|GROUND)|\+ SPECIAL", text):
             return
         design["pins"][fields[1]] = {
             "at": (float(placed.group(2)), float(placed.group(3))) if placed else None,
+            "orient": placed.group(4) if placed else None,
             "layer": layer.group(1) if layer else None,
+            "rect": tuple(float(value) for value in rect.groups()) if rect else None,
+            "shapes": len(re.findall(r"\+ LAYER ", text)),
             "net": net.group(1) if net else None,
         }
     elif section == "NETS":
@@ -290,6 +294,10 @@ def check(args):
                   f"{len(design['pins'])} pins, {len(misplaced)} misplaced"
                   + (f" ({misplaced[0]})" if misplaced else ""))
 
+    # Kept outline and pin plan
+    check_outline(design, masters, settings, report)
+    check_pin_plan(design, settings, report)
+
     # Macro orientation and pin edges
     minimum = float(settings["channel_minimum"])
     wrong = []
@@ -333,6 +341,155 @@ def check(args):
     if args.chains:
         check_chains(design, masters, settings, report)
     return report
+
+
+def row_extent(design, masters):
+    """Bounding box of the rows in um, or None without rows or their site sizes."""
+    dbu = design["dbu"]
+    boxes = []
+    for x, y, site, count_x, count_y, step_x, step_y in design["rows"]:
+        if site not in masters:
+            return None
+        site_width, site_height = masters[site]["size"]
+        right = x / dbu + (count_x - 1) * step_x / dbu + site_width
+        top = y / dbu + (count_y - 1) * step_y / dbu + site_height
+        boxes.append((x / dbu, y / dbu, right, top))
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def box_text(box):
+    return f"({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})"
+
+
+def check_outline(design, masters, settings, report):
+    if "core_size" not in settings or "core_margin" not in settings:
+        report.result("outline", False, "core_size or core_margin missing from the settings")
+        return
+    held = words(settings["core_size"])
+    if not held:
+        report.result("outline", True, "core_size is empty, so the outline is not held")
+        return
+    try:
+        held_width, held_height = (float(value) for value in held)
+        margin = float(settings["core_margin"])
+    except ValueError:
+        report.result("outline", False,
+                      f"core_size {{{settings['core_size']}}} or core_margin {settings['core_margin']} "
+                      "is not a number, or core_size is not two")
+        return
+
+    # Core from the rows, checked against the die less the margin
+    tolerance = 1e-3
+    dbu = design["dbu"]
+    die = tuple(value / dbu for value in design["die"]) if design["die"] else None
+    from_die = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin) if die else None
+    from_rows = row_extent(design, masters)
+    if from_rows is None and from_die is None:
+        report.result("outline", False, "no DIEAREA and no rows with a known site")
+        return
+    problems = []
+    if from_rows is not None:
+        core, source = from_rows, "the rows"
+        if from_die is not None and max(abs(a - b) for a, b in zip(from_rows, from_die)) > tolerance:
+            problems.append(f"rows span {box_text(from_rows)}, DIEAREA less {margin} um gives {box_text(from_die)}")
+    else:
+        core, source = from_die, f"DIEAREA less {margin} um (no rows)"
+    width, height = core[2] - core[0], core[3] - core[1]
+    if abs(width - held_width) > tolerance or abs(height - held_height) > tolerance:
+        problems.append(f"core {width:.3f} x {height:.3f} um, held {held_width:.3f} x {held_height:.3f}")
+    if die is not None:
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        want_width, want_height = held_width + 2 * margin, held_height + 2 * margin
+        if abs(die_width - want_width) > tolerance or abs(die_height - want_height) > tolerance:
+            problems.append(f"die {die_width:.3f} x {die_height:.3f} um, "
+                            f"held {want_width:.3f} x {want_height:.3f}")
+    else:
+        problems.append("no DIEAREA")
+    if problems:
+        report.result("outline", False, "; ".join(problems))
+        return
+    agreed = ", which match DIEAREA less the margin" if from_rows is not None else ""
+    report.result("outline", True,
+                  f"core {width:.3f} x {height:.3f} um from {source}{agreed}, "
+                  f"die {die_width:.3f} x {die_height:.3f} um with a {margin} um margin")
+
+
+def read_pin_plan(path):
+    """Ports of a pin plan as {name: (layer, x, y, width, height)} in um."""
+    plan = {}
+    twice = []
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            values = tuple(float(value) for value in fields[2:])
+        except ValueError:
+            raise ValueError(f"line {number} not parsed: {line.strip()}")
+        if fields[0] in plan:
+            twice.append(fields[0])
+        plan[fields[0]] = (fields[1],) + values
+    return plan, twice
+
+
+def check_pin_plan(design, settings, report):
+    if "pin_plan" not in settings:
+        report.result("pin plan", False, "pin_plan missing from the settings")
+        return
+    path = str(settings["pin_plan"]).strip()
+    if not path:
+        report.result("pin plan", True, "pin_plan is empty, so no plan is held")
+        return
+    try:
+        plan, twice = read_pin_plan(path)
+    except (OSError, ValueError) as error:
+        report.result("pin plan", False, f"{path}: {error}")
+        return
+    if not plan:
+        report.result("pin plan", False, f"{path} lists no port")
+        return
+
+    # Each planned port against the DEF, in um
+    tolerance = 1e-3
+    dbu = design["dbu"]
+    differences = [f"{name} listed twice" for name in twice]
+    for name, (layer, x, y, width, height) in plan.items():
+        pin = design["pins"].get(name)
+        if pin is None:
+            differences.append(f"{name} not in the DEF")
+            continue
+        if pin["at"] is None or pin["rect"] is None:
+            differences.append(f"{name} has no place or shape")
+            continue
+        if pin["shapes"] != 1:
+            differences.append(f"{name} has {pin['shapes']} shapes")
+        if pin["layer"] != layer:
+            differences.append(f"{name} on {pin['layer']}, plan {layer}")
+        at_x, at_y = pin["at"][0] / dbu, pin["at"][1] / dbu
+        if abs(at_x - x) > tolerance or abs(at_y - y) > tolerance:
+            differences.append(f"{name} at ({at_x:.3f} {at_y:.3f}), plan ({x:.3f} {y:.3f})")
+        left, bottom, right, top = (value / dbu for value in pin["rect"])
+        if pin["orient"] in ("W", "E", "FW", "FE"):
+            left, bottom, right, top = bottom, left, top, right
+        if abs(right - left - width) > tolerance or abs(top - bottom - height) > tolerance:
+            differences.append(f"{name} is {right - left:.3f} x {top - bottom:.3f} um, "
+                               f"plan {width:.3f} x {height:.3f}")
+    for name in sorted(design["pins"]):
+        if name not in plan:
+            differences.append(f"{name} not in the plan")
+
+    if differences:
+        report.result("pin plan", False,
+                      f"{len(differences)} difference{'s' if len(differences) > 1 else ''} from {path}: "
+                      + ", ".join(differences[:5]))
+    else:
+        report.result("pin plan", True,
+                      f"{len(plan)} ports as in {path}, and no other signal port in the DEF")
 
 
 def check_chains(design, masters, settings, report):

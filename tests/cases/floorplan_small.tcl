@@ -11,3 +11,6 @@ set west_pins              {pix_* clk scan_in*}
 set east_pins              {res_* scan_out*}
 set signal_layers          M2-M7
 set scan_chains            1
+set core_margin            2.0
+set core_size              {}
+set pin_plan               {}
