@@ -387,9 +387,10 @@ longer cases and the unit runners also run there.
        24.5 mW) and the shares at which the target is crossed (about
        21% with 4% buffers, 28% with 2%). No 15% limit is added, since
        the flow's swap limit is the 28% bar and T5 reached 12.0%.
-     - not covered: the standard-cell power of the T5 layout has not
-       been measured
-     - open
+     - the own idle power check of the whole sign-off run of trial T6
+       (Run 11, section 7): 23.51 mW of standard cells at full load at
+       TT and 1.5 GHz, at 12.0% SLVT
+     - passed
    * - DR-32
      - Grade plan, total power. The total of 117.1 mW counted the macros
        twice, as the specification estimates and as Liberty figures.
@@ -397,9 +398,10 @@ longer cases and the unit runners also run there.
      - The macros are counted once, with the specification estimates
        (81.2 mW at 1.5 GHz), which bound the drop. The total is 105.3
        to 105.7 mW, and the drop 0.96% on VDD and 0.70% on VSS.
-     - not covered: the figures are estimates, and the sign-off's power
-       and IR checks have not run on T5 (Run 11, section 6)
-     - open
+     - the whole sign-off run of trial T6 (Run 11, section 7): power
+       130.5 mW with the macros' Liberty power and estimates, static
+       drop VDD 0.95% and VSS 0.71%, estimates as the macros' views are
+     - passed
    * - DR-33
      - Grade plan, port registers. The SDFHx2 has only QN, yet the rule
        said it drives only the port's INVx3 and BUFx4, which leaves no

@@ -33,10 +33,16 @@ with engineering change A in the RTL (Sundance-SCD Specification,
 sections 13 and 14). Its views carry the grade in their names: the
 1.5 GHz grade's timing models are ``sundance_scd_1500_MODE_CORNER.lib``
 and those of the 1.35 GHz grade keep the names of the earlier
-releases. Release 2.0 has not been signed off yet, so a 1.35 GHz SoC
-takes release 1.3 (commit 2f7c2d8), which the rest of this document
-describes. The trials of the 2.0 layout are in Sundance-SCD Runs,
-Run 11.
+releases. The 2.0 layout keeps release 1.3's LEF abstract unchanged.
+On it the mean clock arrival at the registers is 325.8 ps at SS and
+219.3 ps at FF (release 1.3: 324.2 and 220.1 ps). The standard cells
+take 23.5 mW at full load at 1.5 GHz and 21.2 mW at 1.35 GHz, at TT,
+against 20.8 mW in release 1.3; these power figures come from the
+whole sign-off run of the layout before the outline was kept (trial
+T6). Release 2.0 has not been signed off on the kept outline yet, so a
+1.35 GHz SoC takes release 1.3 (commit 2f7c2d8), which the rest of this
+document describes. The trials of the 2.0 layout are in Sundance-SCD
+Runs, Run 11.
 
 2. Views
 ========

@@ -226,9 +226,108 @@ their registers also stand by their pins, so the hold that the port's
 zero input delay asks for comes from the repair's padding alone, which
 stops at its margin.
 
-7. Not run
+7. Whole sign-off run of T6
+===========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --record"`` ran on a clean
+checkout of commit 4a1047b with an empty build folder. Its first
+attempt, on commit 89edf73, stopped at the 1.5 GHz configuration's
+power check: the sustained run was simulated at the design's 0.74 ns
+while the mode is signed off at 0.666 ns. The configuration now names
+the workload with its period, and the run was started again.
+
+.. code-block:: text
+
+   figures: ... synth_cells=79534 die_area_um2=1.1088e+05 ... power_mw=130.52 period_ns=0.666
+            setup_slack_ns=0.022935 hold_slack_ns=0.006747 ...
+   SIGNOFF PASS sundance_scd_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: ... power_mw=117.64 period_ns=0.74 setup_slack_ns=0.096936 hold_slack_ns=0.006747 ...
+   SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen, antenna, levels, record
+
+The own checks at the 1.5 GHz grade passed on the same layout:
+
+.. code-block:: text
+
+   PASS  scan shift     16 chains, 0 mismatched bits of 2048, 40 spare flops left out
+   PASS  gated flops    99.75 % (at least 90 %)
+   PASS  slvt share     12.00 % of standard cells (at most 28 %)
+   load split clock 5.639, sequential 12.879, combinational 4.741, leakage LVT 0.1209, leakage SLVT 0.1276 mW
+   PASS  idle power     7.15 % of full load (at most 15 %)
+   PASS  load power     23.507 mW standard cells at full load (at most 25 mW)
+   PASS  pin slew       6 corner and mode runs within the limits (extracted parasitics)
+
+At the 1.35 GHz grade, in a folder of their own, the clock-dependent
+checks passed as well: idle power 7.26% of full load, with 21.183 mW of
+standard cells at full load (clock 5.075, sequential 11.590,
+combinational 4.267, leakage LVT 0.121 and SLVT 0.128 mW; no limit at
+this grade), and the slew check at every corner and mode. The run took
+156 minutes and ended with ``1500: signoff 0, checks 0; 1350: signoff
+0, checks 0``. Its figures are in ``runs/signoff.csv``. At 1.35 GHz the
+standard cells take 21.2 mW against 20.8 mW in release 1.3, and the
+setup slack is +96.9 ps against +21.9 ps, which is what the 1.5 GHz
+grade costs and gives at 1.35 GHz.
+
+The die of this layout is 419.904 x 264.060 um (110,880 um2), not
+release 1.3's 419.040 x 263.520 um: the floorplan sized the core from
+the netlist, which is larger at 666 ps, and the pin placer moved 148 of
+the 171 signal pins along their edges. The sign-off's die area goal
+(at most 112,710 um2) and the floorplan check passed, but the block
+would not drop into release 1.3's slot, which release 2.0 requires.
+
+8. Trial T7: release 1.3's outline and pin plan
+===============================================
+
+The settings now keep release 1.3's core (414.720 x 259.200 um), and
+the pins stage places every signal pin from a plan written from release
+1.3's routed DEF (``scripts/pin_plan.py``, ``flow/pin_plan.txt``). The
+floorplan check holds both. On T7 (commit 7e2699c) the 20 macros, the
+173 pins and the die equal release 1.3's, and the LEF abstract written
+from it is byte-identical to release 1.3's.
+
+=====  ======  ===========  ======  ===========  ==========  ==========  ===========  ==========  ==========
+Trial  Synth   Placed       SLVT    Placed WNS   Tree WNS    Route WNS   Routed WNS   Hold, FF    Util.
+=====  ======  ===========  ======  ===========  ==========  ==========  ===========  ==========  ==========
+T6     79,554  89,175       7.8%    +32.4 ps     +1.3 ps     +12.7 ps    +24.4 ps     +9.1 ps     61.66%
+T7     79,554  89,998       10.0%   +22.8 ps     +7.2 ps      +9.3 ps     +11.3 ps     +9.1 ps     61.94%
+=====  ======  ===========  ======  ===========  ==========  ==========  ===========  ==========  ==========
+
+T7's routed layout has 94,798 cells, 8.2% of them SLVT. The slack and
+electrical checks of the 1.5 GHz configuration, run alone on it with
+their own output folder, passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1523 s
+   PASS  slack        36 of 36 items passed, 1525 s
+   figures: period_ns=0.666 setup_slack_ns=0.018318 hold_slack_ns=0.005747
+
+The same two checks of the 1.35 GHz configuration passed too, with
+``setup_slack_ns=0.092318 hold_slack_ns=0.005747``.
+
+The port groups of T7 on the flow's extraction (``make port-timing``):
+
+===============  =============  =============  ===========
+Port group       Setup, 1.5     Setup, 1.35    Hold, FF
+===============  =============  =============  ===========
+Pixel inputs     +117.2 ps      +191.2 ps      +18.7 ps
+``pix_tready``   +178.7 ps      +252.7 ps      +38.9 ps
+``res_tready``   +13.3 ps       +87.3 ps       +5.8 ps
+Result outputs   +61.4 ps       +135.4 ps      +43.6 ps
+``rst_n``        +55.3 ps       +129.3 ps      +26.6 ps
+Scan inputs      +29.6 ps       +103.6 ps      +25.6 ps
+===============  =============  =============  ===========
+
+``make clock-report`` on T7 gives 1,319 clock buffers and inverters and
+151 SRAM launch delay buffers (T6: 1,162 and 67; release 1.3: 1,167
+and 60), a mean register clock arrival of 325.8 ps at SS and 219.3 ps
+at FF, a register spread of 49.4 ps at SS (302.4 to 351.8 ps; release
+1.3: 37.9 ps) and port registers within -15.7 to +10.1 ps of the mean
+at SS. Why the tree and the launch delays grew on the kept outline was
+not traced.
+
+9. Not run
 ==========
 
 No RTL change was needed: every class closed by a physical fix. The
-whole sign-off run of either grade had not been made when this record
-was written; the timing group of both configurations ran on T5 only.
+whole sign-off run of T7, on the outline that release 2.0 keeps, the
+release bars and the further drc draws have not been run.

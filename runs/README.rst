@@ -201,17 +201,31 @@ taps and macros over the core.
      - 0
      - 414.72 x 259.20
      - 61.47
-   * - `11 grade 1.5 GHz, T5 <11_grade_1500.rst>`_
-     - c052c08
-     - routed, flow's extraction
+   * - `11 grade 1.5 GHz, T6 <11_grade_1500.rst>`_
+     - 4a1047b
+     - whole sign-off, both grades
+     - 2
+     - 79,534
+     - 89,175
+     - 93,798
+     - +22.9 (1.5 GHz), +96.9 (1.35 GHz)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 415.58 x 259.74
+     - 61.66
+   * - `11 grade 1.5 GHz, T7 <11_grade_1500.rst>`_
+     - 7e2699c
+     - routed; slack and electrical of both grades
      - 2
      - 79,554
-     - 89,175
-     - 93,790
-     - +24.4
+     - 89,998
+     - 94,798
+     - +18.3 (1.5 GHz), +92.3 (1.35 GHz)
      - 0
-     - +6.8 (FF)
+     - +5.7 (FF)
      - 0
      - 0
      - 414.72 x 259.20
-     - 61.66
+     - 61.94

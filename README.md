@@ -20,25 +20,30 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 2.0 is routed at 1.5 GHz and not signed off; release
-1.3 is the signed-off hand-off.** Sign-off is the machine's `signoff`
-command, and only its SIGNOFF PASS counts. Release 2.0 folds engineering
-change A (a refreshed strip carries a budget offset of 0) into the RTL,
-model and testbench, and closes one layout at 1.5 GHz (666 ps) in the
-outline, pin plan and macro placement of release 1.3. The flow closed
-in its fifth trial with physical changes only: port registers, drivers
-and port clock gates placed by rule at their pins, scan chain ends at
-their ports, a slew limit on the SRAM inputs, a bound on the SRAM
-launch delay and SLVT cells chosen from the failing paths
-([runs/11](runs/11_grade_1500.rst)). On that layout (trial T5, commit
-c052c08) the timing group of both sign-off configurations was run
-and passed all 8 of its checks in each (setup +23.3 ps at SS at
-1.5 GHz and +97.3 ps at 1.35 GHz, hold +4.7 ps at FF). That hold was
-0.3 ps under the +5 ps target, so the routed repair now keeps 8 ps on
-the flow's extraction (trial T6, commit 89edf73, +9.1 ps there). The
-hand-off views in [views/](views/) are those of T6. The whole sign-off
-run of both configurations and the release bars have not been run, so
-2.0 is open. The pending list [signoff/pending](signoff/pending) is empty.
+**Status: release 2.0 is closed at 1.5 GHz on release 1.3's outline and
+awaits its whole sign-off run there; release 1.3 is the signed-off
+hand-off.** Sign-off is the machine's `signoff` command, and only its
+SIGNOFF PASS counts. Release 2.0 folds engineering change A (a refreshed
+strip carries a budget offset of 0) into the RTL, model and testbench,
+and closes one layout at 1.5 GHz (666 ps) with physical changes only:
+port registers, drivers and port clock gates placed by rule at their
+pins, scan chain ends at their ports, a slew limit on the SRAM inputs,
+a bound on the SRAM launch delay and SLVT cells chosen from the failing
+paths ([runs/11](runs/11_grade_1500.rst)).
+
+- One `make signoff` run from a clean checkout of commit 4a1047b, with
+  an empty build folder, gave `SIGNOFF PASS sundance_scd_1500: 29
+  passed; not applicable: frozen, antenna, levels, faults, record` and
+  `SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen, antenna, levels, record`, with every own check passing at both grades (156 minutes). That layout (trial T6) had
+  a die of 110,880 um2 and its pins placed anew, so it does not drop
+  into release 1.3's slot, which release 2.0 requires.
+- The layout of the current commit (trial T7) keeps release 1.3's core,
+  die, macros and every pin, and its LEF abstract equals release 1.3's.
+  The slack and electrical checks of both configurations passed on it
+  (setup +18.3 ps at SS at 1.5 GHz and +92.3 ps at 1.35 GHz, hold
+  +5.7 ps at FF). Its whole sign-off run, the release bars and the
+  further drc draws have not been run, so release 2.0 is not signed
+  off. The pending list [signoff/pending](signoff/pending) is empty.
 
 Release 1.3 (commit 2f7c2d8) stays signed off: one `make signoff` run
 gave SIGNOFF PASS for its base and its ECO layout
@@ -47,42 +52,46 @@ release bars passed on both.
 
 ## Targets and results
 
-The 2.0 figures come from trial T5 of Run 11 (commit c052c08): the
-flow's reports, the timing group of each sign-off configuration on its
-routed layout, and the project's slew check. The columns of release 1.3
-come from the whole sign-off run of commit 2f7c2d8 (Runs 09 and 10).
-"Not run" marks a figure that needs the whole sign-off run of 2.0.
+The 2.0 columns give trial T7 (the current commit's layout) where it was
+measured: the flow's reports, the slack and electrical checks of both
+configurations, the clock report and the floorplan check. Figures
+marked T6 come from the whole sign-off run of commit 4a1047b and its own
+checks, on the layout before the outline was kept. The columns of
+release 1.3 come from the whole sign-off run of commit 2f7c2d8 (Runs 09
+and 10).
 
 | Target | Limit | 2.0 at 1.5 GHz | 2.0 at 1.35 GHz | Release 1.3 | Source |
 |---|---|---|---|---|---|
-| Throughput | 4 samples a cycle | 4.0 | the same | 4.0 | bench `test=workload` |
-| Region interval | at most 128 cycles | 128 | the same | 128 | bench `test=workload` |
-| Strip latency | at most 192 cycles | 168 | the same | 168 | bench `test=workload` |
-| Bench on the RTL | all runs pass | 12 of 12 on the RTL with change A | the same | 12 of 12 | sign-off `bench` in CI |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.8%, 99.8%; 26 of 30, 16 of 20, the same survivors as 1.3 | the same | 99.8%, 99.8%; 26 of 30, 16 of 20 | sign-off in CI |
-| Setup slack, SS | at least 0 ps (2.0 at 1.5 GHz) | +23.3 ps (T5) | +97.3 ps (T5) | +21.9 ps | sign-off timing |
-| Hold slack, FF | at least +5 ps | +4.7 ps (T5), under the target; T6 not timed at sign-off | the same | +5.4 ps | sign-off timing |
-| Worst slew, SS | at most 256 ps | 235.5 ps (T5) | the same layout | 235.2 ps | sign-off timing |
-| SRAM input slew | at most 227 ps, every corner and mode | 91.9 ps (SS) | the same layout | 341.3 ps (SS) | own check |
-| Output port slew | at most 320 ps | 49.6 ps (SS) | the same layout | 666.2 ps (`scan_out[6]`, SS) | own check |
-| Routed setup and hold, flow's extraction | - | +24.4 ps SS, +6.8 ps FF | not timed by the flow | +21 ps, +5 ps floors | flow |
-| SLVT share | at most 28% | 12.0% of routed cells | the same layout | 3.66% | flow |
+| Throughput | 4 samples a cycle | 4.0 (T6) | the same | 4.0 | bench `test=workload` |
+| Region interval | at most 128 cycles | 128 (T6) | the same | 128 | bench `test=workload` |
+| Strip latency | at most 192 cycles | 168 (T6) | the same | 168 | bench `test=workload` |
+| Bench | all runs pass, RTL and netlists | 12 of 12 on the RTL with change A; netlists 24 of 24 (T6) | the same | 12 of 12; 24 of 24 | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.8%, 99.8%; 26 of 30, 16 of 20, the survivors of 1.3 (T6) | the same | 99.8%, 99.8%; 26 of 30, 16 of 20 | sign-off |
+| Equivalence | final netlist = RTL | sign-off `equiv` and `rtl` pass (T6); `make equiv` in CI | the same | pass | sign-off, own |
+| Setup slack, SS | at least 0 ps at 1.5 GHz | +18.3 ps (T7); +22.9 ps (T6) | +92.3 ps (T7); +96.9 ps (T6) | +21.9 ps | sign-off |
+| Hold slack, FF | at least +5 ps | +5.7 ps (T7); +6.7 ps (T6) | the same | +5.4 ps | sign-off |
+| Worst slew, SS | at most 256 ps | 231.2 ps (T7) | the same | 235.2 ps | sign-off |
+| SRAM input slew | at most 227 ps, every corner and mode | 91.9 ps at SS (T6) | the same | 341.3 ps at SS | own check |
+| Output port slew | at most 320 ps | 49.6 ps at SS (T6) | the same | 666.2 ps (`scan_out[6]`) at SS | own check |
+| Port skew / clock-pin slew | 33.3 ps at 1.5 GHz, 37 ps / 60 ps | 32.1 ps / 43.5 ps (T6) | the same | 18.7 ps / 44.1 ps | sign-off |
+| Standard-cell power, TT | at most 25 mW at 1.5 GHz | 23.51 mW (T6): clock 5.64, sequential 12.88, combinational 4.74, leakage LVT 0.12 and SLVT 0.13 | 21.18 mW (T6), no limit: clock 5.08, sequential 11.59, combinational 4.27 | 20.8 mW | own check |
+| Idle power, gated flops | at most 15%, at least 90% | 7.15%, 99.75% (T6) | 7.26%, 99.75% (T6) | 7.48%, 99.75% | own check |
+| Static IR drop | 2.5% per rail | VDD 0.95%, VSS 0.71% (T6) | the same | VDD 0.85%, VSS 0.62% | sign-off |
+| DRC, LVS, routing | clean | pass (T6); router violations 0 (T7) | the same | pass | sign-off, flow |
+| SLVT share | at most 28% | 8.2% (T7); 12.0% (T6) | the same layout | 3.66% | flow, own check |
+| Clock tree cells | - | 1,319 and 151 SRAM launch delay buffers (T7) | the same | 1,167 and 60 | `make clock-report` |
 | Synthesized cells | - | 79,554 | the same | 77,750 (patched RTL) | synthesis |
-| Placed cells | - | 89,175 | the same | 83,605 | flow |
-| Routed cells | - | 93,790 | the same | 87,884 | flow |
-| Utilization | 62% within 1 point | 61.66% | the same | 61.47% | flow |
-| Outline | 1.6:1, die below 112,710 um2, pins and macros kept | core 414.720 x 259.200 um, die 110,425 um2, pins and macros as in 1.3 | the same | the same | flow, floorplan check |
-| Standard-cell power, TT | at most 25 mW at 1.5 GHz | not run | not run | 20.8 mW | sign-off |
-| Idle power, gated flops | at most 15%, at least 90% | not run | not run | 7.48%, 99.75% | own check |
-| Static IR drop | 2.5% per rail | not run | not run | VDD 0.85%, VSS 0.62% | sign-off |
-| DRC, LVS, equivalence | clean, final netlist = RTL | router violations 0; not run at sign-off; equivalence in CI | the same | clean, equal | sign-off, CI |
+| Placed cells | - | 89,998 (T7) | the same | 83,605 | flow |
+| Routed cells | - | 94,798 (T7) | the same | 87,884 | flow |
+| Utilization | 62% within 1 point | 61.94% (T7) | the same | 61.47% | flow |
+| Outline | core 414.720 x 259.200 um, die 110,425 um2, pins and macros of 1.3 | as release 1.3 (T7); T6 had a die of 110,880 um2 | the same | - | floorplan check |
 
 Figures that involve the SRAM macros rest on typical-only or abstract
 views and are estimates.
 
 ![Clock tree](doc/clock_tree.png)
 
-The clock tree of the 2.0 layout (trial T6), drawn by `make
+The clock tree of the 2.0 layout (trial T7), drawn by `make
 doc-clock-image`: the macros in grey, and each clock net as lines from
 its driver to its loads, colored by level from the root (white, then
 red and orange for the center driver and the taps) down to the leaves
@@ -107,43 +116,49 @@ and cases; the 1.5 GHz configuration and functional constraints beside
 the 1.35 GHz ones; a 320 ps slew limit on every output port in both
 modes; the grade plan with its figures and its review (specification,
 section 14; design review DR-27 to DR-40); the flow at 666 ps through
-the routed repair with every stage at its margin (Run 11, T5); the
-SRAM input slew held under 227 ps and measured by an own check at
-every corner and mode; port registers, port drivers and port clock
-gates chosen and placed by a scripted rule; SLVT cells chosen from the
-failing paths; CI at 1.5 GHz with the bench and early checks of both
-configurations.
+the routed repair on release 1.3's outline and pin plan, held by the
+floorplan check; the SRAM input slew held under 227 ps and measured by
+an own check at every corner and mode; port registers, port drivers and
+port clock gates chosen and placed by a scripted rule; SLVT cells chosen
+from the failing paths; the full-load power split and its 25 mW limit
+in the idle power check; hand-off views of both grades; CI at 1.5 GHz
+with the bench and early checks of both configurations; one whole
+sign-off run of both configurations with every own check (on T6).
 
 Open for release 2.0:
-- The whole sign-off run of both configurations (`make signoff`), the
-  release bars and the further drc draws have not been run on the 2.0
-  layout, nor have the own checks other than the slew check.
-- runs/signoff.csv holds release 1.3's figures until a recorded run of
-  both configurations.
-- Standard-cell power at 1.5 GHz (target 25 mW) with its split, idle
-  power and IR drop have not been measured (design review DR-31 and
-  DR-32 open).
-- The port skew is 32.1 ps against the 33.3 ps (5% of 666 ps) that
-  sign-off allows at 1.5 GHz, against 18.7 ps in release 1.3 (DR-34).
-- The pixel inputs' hold at FF is +14.7 ps against +24.4 ps in release
-  1.2, because their registers now stand by their pins and only the
-  repair's padding delays them ([runs/11](runs/11_grade_1500.rst),
-  section 6); the result outputs' setup at 1.35 GHz rose from +48.9 to
-  +154.4 ps.
+- The whole sign-off run of the current layout (T7), on release 1.3's
+  outline, has not been made, nor the release bars or the further drc
+  draws. Only its slack and electrical checks ran. runs/signoff.csv
+  holds the figures of the T6 run.
+- The port skew was 32.1 ps on T6 against the 33.3 ps (5% of 666 ps)
+  that sign-off allows at 1.5 GHz, against 18.7 ps in release 1.3; T7's
+  port skew has not been read at sign-off.
+- The clock tree of T7 has 1,319 cells and 151 SRAM launch delay
+  buffers against 1,167 and 60 in release 1.3, and its register spread
+  at SS is 49.4 ps against 37.9 ps. The cause was not traced.
+- The pixel inputs' hold at FF is +18.7 ps on T7 against +24.4 ps in
+  release 1.2, because their registers now stand by their pins and only
+  the repair's padding delays them ([runs/11](runs/11_grade_1500.rst),
+  sections 6 and 8); the result outputs' setup at 1.35 GHz rose from
+  +48.9 to +135.4 ps.
+- The scripts of the metal-change method (`scripts/cone_diff.py`,
+  `scripts/eco_control.py`, `scripts/eco_sources.py`,
+  `scripts/spare_picture.tcl`) are kept for later changes but no make
+  target runs them now.
 
-Open from release 1.3 and earlier, unchanged here: the register spread
-(37.9 ps at SS in 1.3) and the placed and routed cell targets of release
-1.1 were missed; a spare flop has no clock (DR-23); four mutants over
-all modules and four in control logic survive; the region interval is
-exactly 128 cycles; the IR drop feeds every M9 strap as an ideal supply;
-the DRC deck judges a draw of windows, and LVS is a trace of metal to
-the cells' pins.
+Open from release 1.3 and earlier, unchanged here: the placed and routed
+cell targets of release 1.1 were missed; a spare flop has no clock
+(DR-23); four mutants over all modules and four in control logic
+survive, the same as in release 1.3; the region interval is exactly 128
+cycles; the IR drop feeds every M9 strap as an ideal supply; the DRC
+deck judges a draw of windows, and LVS is a trace of metal to the
+cells' pins.
 
 ## Releases
 
 | Release | Commit | Sign-off run | What changed |
 |---|---|---|---|
-| 2.0 | not released | [Run 11](runs/11_grade_1500.rst) (trials) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; not signed off |
+| 2.0 | not released | [Run 11](runs/11_grade_1500.rst) (trials; whole run of T6 at 4a1047b) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; not signed off on the kept outline |
 | 1.3 | 2f7c2d8 | [Run 09](runs/09_spares.rst), [Run 10](runs/10_eco_a.rst) | 40 clusters of spare cells in the base layers; routed repair holds the slew to 256 ps and the setup to 20 ps at SS, and the scan chain heads get hold margin before routing; engineering change A in metal with one spare AND2 and 4 rerouted nets, signed off with its own configuration and a frozen table; hand-off views of the ECO layout |
 | 1.2 | 231f2e1 | [Run 08](runs/08_clock.rst) | designed clock distribution: root at the pin, center driver and five taps from the floorplan on M6 and M7, gates moved to their groups and hung on the nearest tap, the ring gate above the taps, delayed clocks for port-enabled gates; 1,182 tree cells against 1,672; clock report and clock tree drawing |
 | 1.1 | 99b0b44 | [Run 07](runs/07_recovery.rst) | same function, limits and testbench in 87,789 routed cells against 93,236: placement keeps no early repair buffers, SRAM hold bought with later launch clocks, hold repair only on missed ends with a 5 ps floor on the routed layout, registers may store their complement in synthesis and in the RTL's shift and macro registers, `scan_en` window in the hand-off |
