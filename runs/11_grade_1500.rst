@@ -303,6 +303,9 @@ their own output folder, passed:
 
 The same two checks of the 1.35 GHz configuration passed too, with
 ``setup_slack_ns=0.092318 hold_slack_ns=0.005747``.
+The clocks check of the 1.5 GHz configuration, run alone on T7, passed
+with a port skew of 17.7 ps at most (15.4 ps in the functional mode at
+SS, limit 33.3 ps) and a clock-pin slew of 43.6 ps at TT (limit 60 ps).
 
 The port groups of T7 on the flow's extraction (``make port-timing``):
 

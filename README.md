@@ -39,7 +39,8 @@ paths ([runs/11](runs/11_grade_1500.rst)).
   into release 1.3's slot, which release 2.0 requires.
 - The layout of the current commit (trial T7) keeps release 1.3's core,
   die, macros and every pin, and its LEF abstract equals release 1.3's.
-  The slack and electrical checks of both configurations passed on it
+  The slack and electrical checks of both configurations and the
+  clocks check of the 1.5 GHz one passed on it
   (setup +18.3 ps at SS at 1.5 GHz and +92.3 ps at 1.35 GHz, hold
   +5.7 ps at FF). Its whole sign-off run, the release bars and the
   further drc draws have not been run, so release 2.0 is not signed
@@ -73,7 +74,7 @@ and 10).
 | Worst slew, SS | at most 256 ps | 231.2 ps (T7) | the same | 235.2 ps | sign-off |
 | SRAM input slew | at most 227 ps, every corner and mode | 91.9 ps at SS (T6) | the same | 341.3 ps at SS | own check |
 | Output port slew | at most 320 ps | 49.6 ps at SS (T6) | the same | 666.2 ps (`scan_out[6]`) at SS | own check |
-| Port skew / clock-pin slew | 33.3 ps at 1.5 GHz, 37 ps / 60 ps | 32.1 ps / 43.5 ps (T6) | the same | 18.7 ps / 44.1 ps | sign-off |
+| Port skew / clock-pin slew | 33.3 ps at 1.5 GHz, 37 ps / 60 ps | 17.7 ps / 43.6 ps (T7); 32.1 ps / 43.5 ps (T6) | the same | 18.7 ps / 44.1 ps | sign-off |
 | Standard-cell power, TT | at most 25 mW at 1.5 GHz | 23.51 mW (T6): clock 5.64, sequential 12.88, combinational 4.74, leakage LVT 0.12 and SLVT 0.13 | 21.18 mW (T6), no limit: clock 5.08, sequential 11.59, combinational 4.27 | 20.8 mW | own check |
 | Idle power, gated flops | at most 15%, at least 90% | 7.15%, 99.75% (T6) | 7.26%, 99.75% (T6) | 7.48%, 99.75% | own check |
 | Static IR drop | 2.5% per rail | VDD 0.95%, VSS 0.71% (T6) | the same | VDD 0.85%, VSS 0.62% | sign-off |
@@ -130,9 +131,10 @@ Open for release 2.0:
   outline, has not been made, nor the release bars or the further drc
   draws. Only its slack and electrical checks ran. runs/signoff.csv
   holds the figures of the T6 run.
-- The port skew was 32.1 ps on T6 against the 33.3 ps (5% of 666 ps)
-  that sign-off allows at 1.5 GHz, against 18.7 ps in release 1.3; T7's
-  port skew has not been read at sign-off.
+- The port skew was 32.1 ps on T6, 1.2 ps inside the 33.3 ps (5% of
+  666 ps) that sign-off allows at 1.5 GHz. On T7 the clocks check
+  passed with 17.7 ps (15.4 ps in the functional mode at SS), against
+  18.7 ps in release 1.3.
 - The clock tree of T7 has 1,319 cells and 151 SRAM launch delay
   buffers against 1,167 and 60 in release 1.3, and its register spread
   at SS is 49.4 ps against 37.9 ps. The cause was not traced.
