@@ -389,7 +389,8 @@ longer cases and the unit runners also run there.
        the flow's swap limit is the 28% bar and T5 reached 12.0%.
      - the own idle power check of the whole sign-off run of trial T6
        (Run 11, section 7): 23.51 mW of standard cells at full load at
-       TT and 1.5 GHz, at 12.0% SLVT
+       TT and 1.5 GHz, at 12.0% SLVT; and of trial T7 (section 9):
+       23.64 mW at 8.2% SLVT
      - passed
    * - DR-32
      - Grade plan, total power. The total of 117.1 mW counted the macros
@@ -400,7 +401,8 @@ longer cases and the unit runners also run there.
        to 105.7 mW, and the drop 0.96% on VDD and 0.70% on VSS.
      - the whole sign-off run of trial T6 (Run 11, section 7): power
        130.5 mW with the macros' Liberty power and estimates, static
-       drop VDD 0.95% and VSS 0.71%, estimates as the macros' views are
+       drop VDD 0.95% and VSS 0.71%, estimates as the macros' views are;
+       trial T7 (section 9): 130.55 mW, VDD 0.98% and VSS 0.76%
      - passed
    * - DR-33
      - Grade plan, port registers. The SDFHx2 has only QN, yet the rule

@@ -30,19 +30,42 @@ DEF, LEF and Liberty models that it checks are those of the hand-off.
 Release 2.0 is built from one layout for two grades, 1.5 GHz and
 1.35 GHz, in the outline, pin plan and macro placement of release 1.3,
 with engineering change A in the RTL (Sundance-SCD Specification,
-sections 13 and 14). Its views carry the grade in their names: the
-1.5 GHz grade's timing models are ``sundance_scd_1500_MODE_CORNER.lib``
-and those of the 1.35 GHz grade keep the names of the earlier
-releases. The 2.0 layout keeps release 1.3's LEF abstract unchanged.
-On it the mean clock arrival at the registers is 325.8 ps at SS and
-219.3 ps at FF (release 1.3: 324.2 and 220.1 ps). The standard cells
-take 23.5 mW at full load at 1.5 GHz and 21.2 mW at 1.35 GHz, at TT,
-against 20.8 mW in release 1.3; these power figures come from the
-whole sign-off run of the layout before the outline was kept (trial
-T6). Release 2.0 has not been signed off on the kept outline yet, so a
-1.35 GHz SoC takes release 1.3 (commit 2f7c2d8), which the rest of this
-document describes. The trials of the 2.0 layout are in Sundance-SCD
-Runs, Run 11.
+sections 13 and 14). It was signed off at both grades from commit
+3465610 (Sundance-SCD Runs, Run 11). Its views carry the grade in their
+names: the 1.5 GHz grade's timing models and constraints are
+``sundance_scd_1500_MODE_CORNER.lib`` and ``.sdc``, and those of the
+1.35 GHz grade keep the names of the earlier releases. ``make
+handoff`` on that commit writes every view of both grades. The 2.0
+layout keeps release 1.3's LEF abstract unchanged, byte for byte, so
+either release drops into the same slot. The figures of release 2.0,
+from its whole sign-off run and the own checks at each grade, are given
+in the following table; the rest of this document gives release 1.3's.
+
+=========================================  ===============  ===============  ===============
+Figure                                     2.0, 1.5 GHz     2.0, 1.35 GHz    1.3, 1.35 GHz
+=========================================  ===============  ===============  ===============
+Clock period, functional mode              666 ps           740 ps           740 ps
+Insertion delay, mean, SS                  321.7 ps         321.7 ps         324.2 ps
+Insertion delay, mean, TT                  255.6 ps         255.6 ps         257.6 ps
+Insertion delay, mean, FF                  218.0 ps         218.0 ps         220.1 ps
+Port register skew, worst                  17.7 ps          17.7 ps          18.7 ps
+Setup slack, SS                            +18.3 ps         +92.3 ps         +21.9 ps
+Hold slack, FF                             +5.7 ps          +5.7 ps          +5.4 ps
+Standard cells, sustained run, TT          23.64 mW         21.30 mW         20.61 mW
+Standard cells, idle, share of full load   7.39%            7.49%            7.48%
+Total with the macro estimates, TT         130.55 mW        117.67 mW        117.08 mW
+Static IR drop, VDD and VSS                0.98%, 0.76%     0.88%, 0.68%     0.85%, 0.62%
+=========================================  ===============  ===============  ===============
+
+The macro estimates of the 1.5 GHz grade are those of the 1.35 GHz
+grade scaled by 1.5/1.35 and rounded up: 4.45 mW for each
+``fakeram7_256x256``, 2.23 mW for each ``fakeram_256x128`` and 1.12 mW
+for the ``fakeram7_128x64``. A new SoC at 1.35 GHz takes release 2.0
+with the 1.35 GHz grade's views: it carries change A in the base
+layers and 70 ps more setup slack, for 0.7 mW more standard-cell power.
+An SoC that has already integrated release 1.3 (commit 2f7c2d8) can
+keep it, since the abstract and pins are the same. An SoC at 1.5 GHz
+takes release 2.0 with the ``sundance_scd_1500`` views.
 
 2. Views
 ========

@@ -9,7 +9,7 @@ Run 11: Trials of the 1.5 GHz Grade for Release 2.0
 Release 2.0 closes one layout at 1.5 GHz (666 ps) in the floorplan, pin
 plan and macro placement of release 1.3, with engineering change A in
 the RTL, and signs it off at both grades (Sundance-SCD Specification,
-section 14). The flow reads the 1.5 GHz functional constraints. Five
+section 14). The flow reads the 1.5 GHz functional constraints. Seven
 trials were built, each from synthesis to the routed layout, and each
 change was judged at placement and global route first. Timing is setup
 at SS in the functional mode. Placed timing uses ideal clocks; the
@@ -325,12 +325,129 @@ Scan inputs      +29.6 ps       +103.6 ps      +25.6 ps
 and 60), a mean register clock arrival of 325.8 ps at SS and 219.3 ps
 at FF, a register spread of 49.4 ps at SS (302.4 to 351.8 ps; release
 1.3: 37.9 ps) and port registers within -15.7 to +10.1 ps of the mean
-at SS. Why the tree and the launch delays grew on the kept outline was
-not traced.
+at SS.
 
-9. Not run
-==========
+The same report on T6's routed database (SS only, run after T7) places
+the growth below the clock gates. The 163 gates stand at nearly the same
+depth (mean level 5.36 on T7 against 5.27 on T6, the root being level
+0), and the trunk, the taps and the port gate delays match to a few
+picoseconds. The difference is in the buffers: 1,207 at level 6 and
+below on T7 against 997 on T6, and 112 above against 165. The tree
+stage cut the registers under the gates into more leaf clusters, on
+more levels (T7 has 10 cells at level 9, T6 none below level 8). The
+launch delay follows from it. In its first pass the SRAM-feeding registers that missed the
+hold margin hung on 107 leaf nets with 488 registers, against 65 nets
+with 573 registers on T6, and each net takes buffers of its own, so
+that pass put in 129 buffers against 54
+(``reports/cts_macro_launch.txt`` of both builds). Which difference of
+the placement made the tree stage cluster the registers finer was not
+traced.
 
-No RTL change was needed: every class closed by a physical fix. The
-whole sign-off run of T7, on the outline that release 2.0 keeps, the
-release bars and the further drc draws have not been run.
+9. Whole sign-off run of T7
+===========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --record"`` ran on a clean
+checkout of commit 3465610 with an empty build folder. Its routed DEF is
+byte-identical to T7's, and the flow's figures repeated (+11.3 ps setup,
++9.1 ps hold). The run took 214 minutes, the first 32 of them beside the two drc draws
+of section 10 and the last 18 beside the release bars of the 1.5 GHz
+configuration, and ended with
+``1500: signoff 0, checks 0; 1350: signoff 0, checks 0``. Its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   figures: ... synth_cells=79534 die_area_um2=1.1043e+05 ... power_mw=130.55 period_ns=0.666
+            setup_slack_ns=0.018318 hold_slack_ns=0.005747 ...
+   SIGNOFF PASS sundance_scd_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: ... power_mw=117.67 period_ns=0.74 setup_slack_ns=0.092318 hold_slack_ns=0.005747 ...
+   SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen, antenna, levels, record
+
+Excerpts of the 1.5 GHz configuration's items:
+
+.. code-block:: text
+
+   slew/func/SS          0 pins over; worst _126381_/A1 0.2312 ns (at most 0.32)
+   port_skew/func/SS/clk 0.015413 ns (at most 0.0333), 0 of 148 port registers over
+   slew/func/TT          43.564 ps (at most 60)  [clock pins]
+   drop/VDD              0.98243 % (at most 2.5)
+   drop/VSS              0.75914 % (at most 2.5)
+   die_area_um2          1.1043e+05 (at most 1.1271e+05)
+   opens                 0 of 101656 signal nets open;  rules: 0 violations
+
+The own checks at the 1.5 GHz grade:
+
+.. code-block:: text
+
+   PASS  scan shift     16 chains, 0 mismatched bits of 2048, 40 spare flops left out
+   PASS  gated flops    99.75 % (at least 90 %)
+   PASS  slvt share     8.20 % of standard cells (at most 28 %)
+   load split clock 5.884, sequential 12.879, combinational 4.646, leakage LVT 0.1229, leakage SLVT 0.1035 mW
+   PASS  idle power     7.39 % of full load (at most 15 %)
+   PASS  load power     23.636 mW standard cells at full load (at most 25 mW)
+   PASS  pin slew       SS func 0 of 4891 SRAM inputs over (worst 89.2 ps), 0 of 84 output ports over (worst 52.0 ps)
+   PASS  pin slew       6 corner and mode runs within the limits (extracted parasitics)
+   PASS  outline        core 414.720 x 259.200 um ..., die 419.040 x 263.520 um with a 2.16 um margin
+   PASS  pin plan       171 ports as in flow/pin_plan.txt, and no other signal port in the DEF
+
+At the 1.35 GHz grade, in ``build/checks_1350``, the clock-dependent
+checks passed as well:
+
+.. code-block:: text
+
+   load split clock 5.296, sequential 11.590, combinational 4.181, leakage LVT 0.1229, leakage SLVT 0.1035 mW
+   PASS  idle power     7.49 % of full load (at most 15 %)
+   NOTE  load power     21.297 mW standard cells at full load, not judged (no limit given)
+   PASS  pin slew       6 corner and mode runs within the limits (extracted parasitics)
+
+At 1.35 GHz the standard cells take 21.30 mW in this check against
+20.61 mW in release 1.3's, and 21.36 mW against 20.77 mW in the
+sign-off power check (+0.59 mW, 2.8%); the setup slack is +92.3 ps
+against +21.9 ps:
+that is what the 1.5 GHz grade costs and gives at 1.35 GHz. The static
+drop at 1.35 GHz is 0.88% on VDD and 0.68% on VSS.
+
+Before and after, from the whole runs of T6 (commit 4a1047b) and T7:
+
+==============================  ==============  ==============
+Figure                          T6              T7
+==============================  ==============  ==============
+Die                             110,880 um2     110,425 um2
+Setup, SS, 1.5 GHz              +22.9 ps        +18.3 ps
+Setup, SS, 1.35 GHz             +96.9 ps        +92.3 ps
+Hold, FF                        +6.7 ps         +5.7 ps
+Worst slew, SS                  235.5 ps        231.2 ps
+Port skew (limit 33.3 ps)       32.1 ps         17.7 ps
+SRAM input slew, SS             91.9 ps         89.2 ps
+SLVT share                      12.0%           8.2%
+Leakage LVT, SLVT               0.121, 0.128    0.123, 0.104 mW
+Standard cells, 1.5 GHz, TT     23.51 mW        23.64 mW
+Standard cells, 1.35 GHz, TT    21.18 mW        21.30 mW
+Idle, 1.5 GHz                   7.15%           7.39%
+IR drop VDD, VSS                0.95%, 0.71%    0.98%, 0.76%
+Routed cells                    93,798          94,798
+==============================  ==============  ==============
+
+The power rows are the full-load figures of the idle power check.
+
+10. Release bars and drc draws
+==============================
+
+The release bars of both configurations have not been run yet.
+
+``signoff run signoff/sundance_scd_1500.toml --only drc --seed 1`` and
+``--seed 2``, each with its own ``--out``, ran on the same GDS beside
+the start of the whole run (32 minutes each):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1913 s
+           note: the deck ran on 227 of the die's 1134 windows; --seed draws others
+           note: 161167 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 1915 s
+           note: 159559 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Each ended with the partial-run line ``SIGNOFF PARTIAL
+sundance_scd_1500 (not signed off): 1 passed``, as a run of one check
+does.
+
+No RTL change was needed: every class closed by a physical fix.

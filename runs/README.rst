@@ -216,10 +216,10 @@ taps and macros over the core.
      - 415.58 x 259.74
      - 61.66
    * - `11 grade 1.5 GHz, T7 <11_grade_1500.rst>`_
-     - 7e2699c
-     - routed; slack and electrical of both grades
+     - 3465610
+     - whole sign-off, both grades
      - 2
-     - 79,554
+     - 79,534
      - 89,998
      - 94,798
      - +18.3 (1.5 GHz), +92.3 (1.35 GHz)

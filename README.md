@@ -20,31 +20,32 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 2.0 is closed at 1.5 GHz on release 1.3's outline and
-awaits its whole sign-off run there; release 1.3 is the signed-off
-hand-off.** Sign-off is the machine's `signoff` command, and only its
-SIGNOFF PASS counts. Release 2.0 folds engineering change A (a refreshed
-strip carries a budget offset of 0) into the RTL, model and testbench,
-and closes one layout at 1.5 GHz (666 ps) with physical changes only:
-port registers, drivers and port clock gates placed by rule at their
-pins, scan chain ends at their ports, a slew limit on the SRAM inputs,
-a bound on the SRAM launch delay and SLVT cells chosen from the failing
-paths ([runs/11](runs/11_grade_1500.rst)).
+**Status: release 2.0 is signed off at both grades on one layout in
+release 1.3's outline (commit 3465610, Run 11); the release bars
+have not been run on it yet.** Sign-off is the machine's `signoff` command, and
+only its SIGNOFF PASS counts. Release 2.0 folds engineering change A (a
+refreshed strip carries a budget offset of 0) into the RTL, model and
+testbench, and closes one layout at 1.5 GHz (666 ps) with physical
+changes only: port registers, drivers and port clock gates placed by
+rule at their pins, scan chain ends at their ports, a slew limit on the
+SRAM inputs, a bound on the SRAM launch delay and SLVT cells chosen from
+the failing paths ([runs/11](runs/11_grade_1500.rst)).
 
-- One `make signoff` run from a clean checkout of commit 4a1047b, with
-  an empty build folder, gave `SIGNOFF PASS sundance_scd_1500: 29
-  passed; not applicable: frozen, antenna, levels, faults, record` and
-  `SIGNOFF PASS sundance_scd: 30 passed; not applicable: frozen, antenna, levels, record`, with every own check passing at both grades (156 minutes). That layout (trial T6) had
-  a die of 110,880 um2 and its pins placed anew, so it does not drop
-  into release 1.3's slot, which release 2.0 requires.
-- The layout of the current commit (trial T7) keeps release 1.3's core,
-  die, macros and every pin, and its LEF abstract equals release 1.3's.
-  The slack and electrical checks of both configurations and the
-  clocks check of the 1.5 GHz one passed on it
-  (setup +18.3 ps at SS at 1.5 GHz and +92.3 ps at 1.35 GHz, hold
-  +5.7 ps at FF). Its whole sign-off run, the release bars and the
-  further drc draws have not been run, so release 2.0 is not signed
-  off. The pending list [signoff/pending](signoff/pending) is empty.
+- One `make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --record"` run from a
+  clean checkout of commit 3465610 (trial T7), with an empty build
+  folder, gave `SIGNOFF PASS sundance_scd_1500: 29 passed; not
+  applicable: frozen, antenna, levels, faults, record` and `SIGNOFF
+  PASS sundance_scd: 30 passed; not applicable: frozen, antenna,
+  levels, record`, with every own check passing at both grades
+  (214 minutes). runs/signoff.csv holds its figures.
+- The release bars (`--release`) of both configurations have not been run
+  on this layout yet.
+- The drc check on the same GDS with `--seed 1` and `--seed 2`, each
+  with its own output folder, passed with 0 judged markers (227 of
+  1,134 windows in each draw).
+- The layout keeps release 1.3's core, die, macros and every pin, and
+  its LEF abstract equals release 1.3's. The pending list
+  [signoff/pending](signoff/pending) is empty.
 
 Release 1.3 (commit 2f7c2d8) stays signed off: one `make signoff` run
 gave SIGNOFF PASS for its base and its ECO layout
@@ -53,39 +54,38 @@ release bars passed on both.
 
 ## Targets and results
 
-The 2.0 columns give trial T7 (the current commit's layout) where it was
-measured: the flow's reports, the slack and electrical checks of both
-configurations, the clock report and the floorplan check. Figures
-marked T6 come from the whole sign-off run of commit 4a1047b and its own
-checks, on the layout before the outline was kept. The columns of
-release 1.3 come from the whole sign-off run of commit 2f7c2d8 (Runs 09
-and 10).
+The 2.0 columns come from the whole sign-off run of commit 3465610
+(trial T7, Run 11) and its own checks at each grade, and the cell and
+tree counts from the flow and `make clock-report` on the same layout.
+The columns of release 1.3 come from the whole sign-off run of commit
+2f7c2d8 (Runs 09 and 10).
 
 | Target | Limit | 2.0 at 1.5 GHz | 2.0 at 1.35 GHz | Release 1.3 | Source |
 |---|---|---|---|---|---|
-| Throughput | 4 samples a cycle | 4.0 (T6) | the same | 4.0 | bench `test=workload` |
-| Region interval | at most 128 cycles | 128 (T6) | the same | 128 | bench `test=workload` |
-| Strip latency | at most 192 cycles | 168 (T6) | the same | 168 | bench `test=workload` |
-| Bench | all runs pass, RTL and netlists | 12 of 12 on the RTL with change A; netlists 24 of 24 (T6) | the same | 12 of 12; 24 of 24 | sign-off |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.8%, 99.8%; 26 of 30, 16 of 20, the survivors of 1.3 (T6) | the same | 99.8%, 99.8%; 26 of 30, 16 of 20 | sign-off |
-| Equivalence | final netlist = RTL | sign-off `equiv` and `rtl` pass (T6); `make equiv` in CI | the same | pass | sign-off, own |
-| Setup slack, SS | at least 0 ps at 1.5 GHz | +18.3 ps (T7); +22.9 ps (T6) | +92.3 ps (T7); +96.9 ps (T6) | +21.9 ps | sign-off |
-| Hold slack, FF | at least +5 ps | +5.7 ps (T7); +6.7 ps (T6) | the same | +5.4 ps | sign-off |
-| Worst slew, SS | at most 256 ps | 231.2 ps (T7) | the same | 235.2 ps | sign-off |
-| SRAM input slew | at most 227 ps, every corner and mode | 91.9 ps at SS (T6) | the same | 341.3 ps at SS | own check |
-| Output port slew | at most 320 ps | 49.6 ps at SS (T6) | the same | 666.2 ps (`scan_out[6]`) at SS | own check |
-| Port skew / clock-pin slew | 33.3 ps at 1.5 GHz, 37 ps / 60 ps | 17.7 ps / 43.6 ps (T7); 32.1 ps / 43.5 ps (T6) | the same | 18.7 ps / 44.1 ps | sign-off |
-| Standard-cell power, TT | at most 25 mW at 1.5 GHz | 23.51 mW (T6): clock 5.64, sequential 12.88, combinational 4.74, leakage LVT 0.12 and SLVT 0.13 | 21.18 mW (T6), no limit: clock 5.08, sequential 11.59, combinational 4.27 | 20.8 mW | own check |
-| Idle power, gated flops | at most 15%, at least 90% | 7.15%, 99.75% (T6) | 7.26%, 99.75% (T6) | 7.48%, 99.75% | own check |
-| Static IR drop | 2.5% per rail | VDD 0.95%, VSS 0.71% (T6) | the same | VDD 0.85%, VSS 0.62% | sign-off |
-| DRC, LVS, routing | clean | pass (T6); router violations 0 (T7) | the same | pass | sign-off, flow |
-| SLVT share | at most 28% | 8.2% (T7); 12.0% (T6) | the same layout | 3.66% | flow, own check |
-| Clock tree cells | - | 1,319 and 151 SRAM launch delay buffers (T7) | the same | 1,167 and 60 | `make clock-report` |
-| Synthesized cells | - | 79,554 | the same | 77,750 (patched RTL) | synthesis |
-| Placed cells | - | 89,998 (T7) | the same | 83,605 | flow |
-| Routed cells | - | 94,798 (T7) | the same | 87,884 | flow |
-| Utilization | 62% within 1 point | 61.94% (T7) | the same | 61.47% | flow |
-| Outline | core 414.720 x 259.200 um, die 110,425 um2, pins and macros of 1.3 | as release 1.3 (T7); T6 had a die of 110,880 um2 | the same | - | floorplan check |
+| Throughput | 4 samples a cycle | 4.0 | the same | 4.0 | bench `test=workload` |
+| Region interval | at most 128 cycles | 128 | the same | 128 | bench `test=workload` |
+| Strip latency | at most 192 cycles | 168 | the same | 168 | bench `test=workload` |
+| Bench | all runs pass, RTL and netlists | 12 of 12 on the RTL with change A; netlists 24 of 24 | the same | 12 of 12; 24 of 24 | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.8%, 99.8%; 26 of 30, 16 of 20, the survivors of 1.3 | the same | 99.8%, 99.8%; 26 of 30, 16 of 20 | sign-off |
+| Equivalence | final netlist = RTL | sign-off `equiv` and `rtl` pass; `make equiv` in CI | the same | pass | sign-off, own |
+| Setup slack, SS | at least 0 ps at 1.5 GHz | +18.3 ps | +92.3 ps | +21.9 ps | sign-off |
+| Hold slack, FF | at least +5 ps | +5.7 ps | the same | +5.4 ps | sign-off |
+| Worst slew, SS | at most 256 ps | 231.2 ps | the same | 235.2 ps | sign-off |
+| SRAM input slew | at most 227 ps, every corner and mode | 89.2 ps at SS, 59.3 at TT, 45.8 at FF | the same | 341.3 ps at SS | own check |
+| Output port slew | at most 320 ps | 52.0 ps at SS (`res_tdata[57]`) | the same | 666.2 ps (`scan_out[6]`) at SS | own check |
+| Port skew / clock-pin slew | 33.3 ps at 1.5 GHz, 37 ps / 60 ps | 17.7 ps / 43.6 ps | the same (limit 37 ps) | 18.7 ps / 44.1 ps | sign-off |
+| Standard-cell power, TT, sustained run | at most 25 mW at 1.5 GHz | 23.64 mW: clock 5.88, sequential 12.88, combinational 4.65, leakage LVT 0.12 and SLVT 0.10 | 21.30 mW, no limit: clock 5.30, sequential 11.59, combinational 4.18, leakage as at 1.5 GHz | 20.61 mW | own check |
+| The same, sign-off power check | - | 23.71 mW (130.55 mW with the macros' estimates) | 21.36 mW (117.67 mW) | 20.77 mW (117.08 mW) | sign-off |
+| Idle power, gated flops | at most 15%, at least 90% | 7.39%, 99.75% | 7.49%, 99.75% | 7.48%, 99.75% | own check |
+| Static IR drop | 2.5% per rail | VDD 0.98%, VSS 0.76% | VDD 0.88%, VSS 0.68% | VDD 0.85%, VSS 0.62% | sign-off |
+| DRC, LVS, routing | clean | pass; drc draws `--seed 1` and `--seed 2` pass | the same | pass | sign-off |
+| SLVT share | at most 28% | 8.2% (7,777 of 94,798 cells) | the same layout | 3.66% | own check |
+| Clock tree cells | - | 1,319 and 151 SRAM launch delay buffers | the same | 1,167 and 60 | `make clock-report` |
+| Synthesized cells | - | 79,534 by sign-off's count (79,554 by synthesis) | the same | 77,750 (patched RTL) | sign-off, synthesis |
+| Placed cells | - | 89,998 | the same | 83,605 | flow |
+| Routed cells | - | 94,798 | the same | 87,884 | sign-off, flow |
+| Utilization | 62% within 1 point | 61.94% | the same | 61.47% | sign-off, own check |
+| Outline | core 414.720 x 259.200 um, die 110,425 um2, pins and macros of 1.3 | as release 1.3: die 419.040 x 263.520 um, 171 pins as planned | the same | - | sign-off, floorplan check |
 
 Figures that involve the SRAM macros rest on typical-only or abstract
 views and are estimates.
@@ -123,26 +123,28 @@ an own check at every corner and mode; port registers, port drivers and
 port clock gates chosen and placed by a scripted rule; SLVT cells chosen
 from the failing paths; the full-load power split and its 25 mW limit
 in the idle power check; hand-off views of both grades; CI at 1.5 GHz
-with the bench and early checks of both configurations; one whole
-sign-off run of both configurations with every own check (on T6).
+with the bench and early checks of both configurations; the whole
+sign-off run of both configurations with every own check on the kept
+outline; the two further drc draws.
 
 Open for release 2.0:
-- The whole sign-off run of the current layout (T7), on release 1.3's
-  outline, has not been made, nor the release bars or the further drc
-  draws. Only its slack and electrical checks ran. runs/signoff.csv
-  holds the figures of the T6 run.
-- The port skew was 32.1 ps on T6, 1.2 ps inside the 33.3 ps (5% of
-  666 ps) that sign-off allows at 1.5 GHz. On T7 the clocks check
-  passed with 17.7 ps (15.4 ps in the functional mode at SS), against
-  18.7 ps in release 1.3.
-- The clock tree of T7 has 1,319 cells and 151 SRAM launch delay
-  buffers against 1,167 and 60 in release 1.3, and its register spread
-  at SS is 49.4 ps against 37.9 ps. The cause was not traced.
-- The pixel inputs' hold at FF is +18.7 ps on T7 against +24.4 ps in
-  release 1.2, because their registers now stand by their pins and only
-  the repair's padding delays them ([runs/11](runs/11_grade_1500.rst),
+- The release bars of both configurations have not been run on this
+  layout.
+- The clock tree has 1,319 cells and 151 SRAM launch delay buffers
+  against 1,167 and 60 in release 1.3, and its register spread at SS
+  is 49.4 ps against 37.9 ps. The growth lies under the clock gates:
+  the tree stage cut the registers into more leaf clusters (1,207
+  buffers at level 6 and below, against 997 on trial T6), and the
+  registers that feed the SRAMs fell on more leaf nets, each with its
+  own launch delay. Which placement difference made the finer
+  clustering was not traced ([runs/11](runs/11_grade_1500.rst),
+  section 8).
+- The pixel inputs' hold at FF is +18.7 ps against +24.4 ps in release
+  1.2, because their registers now stand by their pins and only the
+  repair's padding delays them ([runs/11](runs/11_grade_1500.rst),
   sections 6 and 8); the result outputs' setup at 1.35 GHz rose from
   +48.9 to +135.4 ps.
+- The hold slack at FF is +5.7 ps, 0.7 ps over its target.
 - The scripts of the metal-change method (`scripts/cone_diff.py`,
   `scripts/eco_control.py`, `scripts/eco_sources.py`,
   `scripts/spare_picture.tcl`) are kept for later changes but no make
@@ -160,7 +162,7 @@ cells' pins.
 
 | Release | Commit | Sign-off run | What changed |
 |---|---|---|---|
-| 2.0 | not released | [Run 11](runs/11_grade_1500.rst) (trials; whole run of T6 at 4a1047b) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; not signed off on the kept outline |
+| 2.0 | 3465610 | [Run 11](runs/11_grade_1500.rst) (trials T1 to T7; whole run of T7) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; signed off at both grades |
 | 1.3 | 2f7c2d8 | [Run 09](runs/09_spares.rst), [Run 10](runs/10_eco_a.rst) | 40 clusters of spare cells in the base layers; routed repair holds the slew to 256 ps and the setup to 20 ps at SS, and the scan chain heads get hold margin before routing; engineering change A in metal with one spare AND2 and 4 rerouted nets, signed off with its own configuration and a frozen table; hand-off views of the ECO layout |
 | 1.2 | 231f2e1 | [Run 08](runs/08_clock.rst) | designed clock distribution: root at the pin, center driver and five taps from the floorplan on M6 and M7, gates moved to their groups and hung on the nearest tap, the ring gate above the taps, delayed clocks for port-enabled gates; 1,182 tree cells against 1,672; clock report and clock tree drawing |
 | 1.1 | 99b0b44 | [Run 07](runs/07_recovery.rst) | same function, limits and testbench in 87,789 routed cells against 93,236: placement keeps no early repair buffers, SRAM hold bought with later launch clocks, hold repair only on missed ends with a 5 ps floor on the routed layout, registers may store their complement in synthesis and in the RTL's shift and macro registers, `scan_en` window in the hand-off |
