@@ -432,7 +432,20 @@ The power rows are the full-load figures of the idle power check.
 10. Release bars and drc draws
 ==============================
 
-The release bars of both configurations have not been run yet.
+``signoff run CONFIG --release -j 14``, each with its own ``--out``,
+ran on the same build after the whole run, one at a time, and compared
+the 18 recorded figures of each configuration with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sundance_scd: 31 passed; not applicable: frozen, antenna, levels
+
+The 1.5 GHz run took 78 minutes, its first 18 beside the 1.35 GHz own
+checks of the whole run and 21 more beside a CI run at low priority;
+the 1.35 GHz run took 83 minutes.
 
 ``signoff run signoff/sundance_scd_1500.toml --only drc --seed 1`` and
 ``--seed 2``, each with its own ``--out``, ran on the same GDS beside

@@ -217,7 +217,7 @@ taps and macros over the core.
      - 61.66
    * - `11 grade 1.5 GHz, T7 <11_grade_1500.rst>`_
      - 3465610
-     - whole sign-off, both grades
+     - whole sign-off and release bars, both grades
      - 2
      - 79,534
      - 89,998

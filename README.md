@@ -21,8 +21,8 @@ the review findings and their tests are in
 integration are in [doc/integration.rst](doc/integration.rst).
 
 **Status: release 2.0 is signed off at both grades on one layout in
-release 1.3's outline (commit 3465610, Run 11); the release bars
-have not been run on it yet.** Sign-off is the machine's `signoff` command, and
+release 1.3's outline (commit 3465610, Run 11), and the release bars
+of both configurations passed on it.** Sign-off is the machine's `signoff` command, and
 only its SIGNOFF PASS counts. Release 2.0 folds engineering change A (a
 refreshed strip carries a budget offset of 0) into the RTL, model and
 testbench, and closes one layout at 1.5 GHz (666 ps) with physical
@@ -38,8 +38,9 @@ the failing paths ([runs/11](runs/11_grade_1500.rst)).
   PASS sundance_scd: 30 passed; not applicable: frozen, antenna,
   levels, record`, with every own check passing at both grades
   (214 minutes). runs/signoff.csv holds its figures.
-- The release bars (`--release`) of both configurations have not been run
-  on this layout yet.
+- The release bars (`--release`, each with its own output folder) on
+  the same build gave `SIGNOFF PASS sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels, faults` (78 minutes) and `SIGNOFF PASS sundance_scd: 31 passed; not applicable: frozen, antenna, levels` (83
+  minutes), the record check passing 18 of 18 figures in each.
 - The drc check on the same GDS with `--seed 1` and `--seed 2`, each
   with its own output folder, passed with 0 judged markers (227 of
   1,134 windows in each draw).
@@ -125,11 +126,10 @@ from the failing paths; the full-load power split and its 25 mW limit
 in the idle power check; hand-off views of both grades; CI at 1.5 GHz
 with the bench and early checks of both configurations; the whole
 sign-off run of both configurations with every own check on the kept
-outline; the two further drc draws.
+outline; the release bars of both configurations; the two further drc
+draws.
 
 Open for release 2.0:
-- The release bars of both configurations have not been run on this
-  layout.
 - The clock tree has 1,319 cells and 151 SRAM launch delay buffers
   against 1,167 and 60 in release 1.3, and its register spread at SS
   is 49.4 ps against 37.9 ps. The growth lies under the clock gates:
