@@ -29,16 +29,16 @@ LOAD_ACTIVITY   ?= $(CHECKS_DIR)/activity/load.vcd
 
 CHECK_TESTS     := tests/test_scan_shift.py tests/test_control_x.py tests/test_clock_gating.py \
                    tests/test_vt_mix.py tests/test_idle_power.py tests/test_write_activity.py \
-                   tests/test_pin_slew.py
+                   tests/test_pin_slew.py tests/test_check_models.py
 
-.PHONY: checks grade-checks check-pin-slew check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
+.PHONY: checks grade-checks check-models check-pin-slew check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
         check-idle-power check-activity test-checks
 
 checks: check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
         grade-checks
 
 # The checks that depend on the clock, run once for each grade
-grade-checks: check-idle-power check-pin-slew
+grade-checks: check-idle-power check-pin-slew check-models
 
 # ---------------------------------------------------------------------
 # Netlist of the layout
@@ -104,6 +104,21 @@ check-pin-slew: $(CHECK_DEF)
 	python3 scripts/check_pin_slew.py $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--estimate) \
 	  --mode func=$(GRADE_SDC) --mode scan_shift=constraints/sundance_scd_scan_shift.sdc \
 	  --work $(CHECKS_DIR)/pin_slew --threads $(CHECK_THREADS)
+
+# ---------------------------------------------------------------------
+# Timing models against the flat block
+# ---------------------------------------------------------------------
+# Each view of the grade is timed at a top of one model instance and
+# compared port by port with the flat block's report of the same view.
+MODEL_HANDOFF   ?= $(BUILD)/handoff
+MODEL_VIEWS      = $(foreach mode,func scan_shift,$(foreach corner,SS TT FF, \
+                     --view $(mode),$(corner),$(call view_name,$(GRADE),$(mode),$(corner))))
+MODEL_CHECK      = python3 scripts/check_models.py --handoff $(MODEL_HANDOFF) \
+                     --mode func=$(GRADE_SDC) --mode scan_shift=constraints/sundance_scd_scan_shift.sdc \
+                     --tool $(LAYOUT_TOOL) --threads $(CHECK_THREADS)
+
+check-models:
+	$(MODEL_CHECK) $(MODEL_VIEWS) --work $(CHECKS_DIR)/models
 
 # ---------------------------------------------------------------------
 # Tests of the scripts
