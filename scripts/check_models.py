@@ -186,9 +186,9 @@ def top_constraints(text, insertion, source):
     and sharing no clock path with the block past its pin. The model's
     setup and hold arcs already hold the block's derates, and the
     integration notes (Sundance-SCD Integration Notes, section 2.2) ask
-    that the instance is not derated again, so its
-    cell derate is set back to 1.0. Derates on named library cells (the
-    SRAMs) are dropped, since those cells are inside the model.
+    that the instance is not derated again, so its cell derate is set
+    back to 1.0. Derates on named library cells (the SRAMs) are
+    dropped, since those cells are inside the model.
     """
     lines = []
     clocks = {}
