@@ -82,14 +82,26 @@ report_worst_slack -min -digits 1 >> $reports/${name}_slack.txt
 # The port budgets count from it.
 set mean [open $reports/${name}_clock_latency.txt a]
 puts $mean [format "mean register clock arrival %.1f" [mean_clock_arrival clk]]
+
+# Budget reference register
+# The level above gives its own registers this register's clock
+# arrival, early and late with the derates, as their latency.
+set reference [dict get [at_mean_arrival clk] -reference_pin]
+set rise [sta::time_sta_ui [lindex [[lindex [get_clocks clk] 0] waveform] 0]]
+with_output_to_variable arrival { report_arrival -digits 3 $reference }
+if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $arrival -> early late]} {
+  error "no rising clock arrival at [get_full_name $reference]: $arrival"
+}
+puts $mean [format "budget reference %s early %.1f late %.1f" [get_full_name $reference] \
+  [expr {$early - $rise}] [expr {$late - $rise}]]
 close $mean
 
 # Slack of each port
-# Setup and hold of the paths from an input or to an output.
-set ports [open $reports/${name}_ports.tsv w]
-puts $ports "port\tdirection\tsetup_ps\thold_ps"
-foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
-  if {$port in {clk VDD VSS}} continue
+# Setup and hold of the paths from an input or to an output, first as
+# sign-off times them and then without the credit for the clock path
+# that the reference register shares with the block's registers, which
+# a register of the level above never shares.
+proc port_slacks {port} {
   set direction [get_property [get_ports $port] direction]
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set slacks {}
@@ -102,6 +114,21 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
       lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
     }
   }
-  puts $ports [join [concat $port $direction $slacks] \t]
+  return $slacks
+}
+
+set names [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]
+set names [lmap port $names { if {$port in {clk VDD VSS}} continue; set port }]
+foreach port $names { dict set credited $port [port_slacks $port] }
+set crpr $sta_crpr_enabled
+set sta_crpr_enabled 0
+foreach port $names { dict set uncredited $port [port_slacks $port] }
+set sta_crpr_enabled $crpr
+
+set ports [open $reports/${name}_ports.tsv w]
+puts $ports "port\tdirection\tsetup_ps\thold_ps\tsetup_top_ps\thold_top_ps"
+foreach port $names {
+  set direction [get_property [get_ports $port] direction]
+  puts $ports [join [concat $port $direction [dict get $credited $port] [dict get $uncredited $port]] \t]
 }
 close $ports
