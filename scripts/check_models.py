@@ -19,6 +19,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SESSION = os.path.join(ROOT, "scripts", "model_ports.tcl")
 INSTANCE = "u_block"
 HEADER = ["port", "direction", "setup_ps", "hold_ps"]
+FLAT_HEADER = HEADER + ["setup_top_ps", "hold_top_ps"]
 TIME_SCALE = {"ps": 1.0, "ns": 1e3, "us": 1e6}
 
 
@@ -117,35 +118,46 @@ def write_top(path, model, cell_name, top_name):
 # ---------------------------------------------------------------------
 # Hand-off reports
 # ---------------------------------------------------------------------
-def read_mean_arrival(path):
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+
+
+def read_clock_arrival(path):
+    """Mean register clock arrival, and the budget reference pin with its early and late arrival."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError:
         raise CheckError(f"{path} is missing or cannot be read") from None
-    found = [line for line in lines if line.startswith("mean register clock arrival")]
-    if len(found) != 1:
-        raise CheckError(f"{path}: {len(found)} lines of mean register clock arrival")
-    match = re.fullmatch(r"mean register clock arrival (-?\d+(?:\.\d+)?)", found[0].strip())
-    if match is None:
-        raise CheckError(f"{path}: line not understood: {found[0].strip()}")
-    return float(match.group(1))
+    found = {}
+    for key, pattern in (("mean register clock arrival", rf"mean register clock arrival {NUMBER}"),
+                         ("budget reference", rf"budget reference (\S+) early {NUMBER} late {NUMBER}")):
+        matching = [line.strip() for line in lines if line.startswith(key)]
+        if len(matching) != 1:
+            raise CheckError(f"{path}: {len(matching)} lines of {key}")
+        match = re.fullmatch(pattern, matching[0])
+        if match is None:
+            raise CheckError(f"{path}: line not understood: {matching[0]}")
+        found[key] = match.groups()
+    pin, early, late = found["budget reference"]
+    if float(early) > float(late):
+        raise CheckError(f"{path}: budget reference arrives early at {early} ps and late at {late} ps")
+    return float(found["mean register clock arrival"][0]), (pin, float(early), float(late))
 
 
-def read_ports(path):
-    """{port: (direction, setup, hold)}, with None where there is no path."""
+def read_ports(path, header=HEADER):
+    """{port: (direction, slack, ...)} in the header's order, with None where there is no path."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError:
         raise CheckError(f"{path} is missing or cannot be read") from None
     name = os.path.basename(path)
-    if not lines or lines[0].split("\t") != HEADER:
-        raise CheckError(f"{name} has no header line")
+    if not lines or lines[0].split("\t") != header:
+        raise CheckError(f"{name} has no header line {' '.join(header)}")
     ports = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 4 or fields[1] not in ("input", "output"):
+        if len(fields) != len(header) or fields[1] not in ("input", "output"):
             raise CheckError(f"{name} line {number} is not understood: {line.strip()}")
         slacks = []
         for field in fields[2:]:
@@ -176,19 +188,23 @@ def statements(text):
     return joined.splitlines()
 
 
-def top_constraints(text, insertion, source):
+def top_constraints(text, reference, source):
     """The mode's constraints, set at the top of one model instance.
 
     The level above balances its clock to the block's insertion delay,
-    the mean register clock arrival that the port budgets count from.
-    Its registers are stood for by a virtual twin of each clock with
-    that latency, early and late by the constraints' own cell derates,
-    and sharing no clock path with the block past its pin. The model's
-    setup and hold arcs already hold the block's derates, and the
-    integration notes (Sundance-SCD Integration Notes, section 2.2) ask
-    that the instance is not derated again, so its cell derate is set
-    back to 1.0. Derates on named library cells (the SRAMs) are
-    dropped, since those cells are inside the model.
+    taken as the clock arrival of the register that the port budgets
+    count from. Its registers are stood for by a virtual twin of each
+    clock whose early and late latency are that register's derated
+    arrivals, as the hand-off publishes them. The twin shares no clock
+    path with the block past its pin, so the top gets no reconvergence
+    credit, and is compared with the flat slacks taken without it.
+
+    The model's delay arcs (clock-to-output, clock tree path) are written
+    without derates and its setup and hold arcs with the block's. Cell
+    delay derates reach delay arcs only, so the constraints' global cell
+    derates are left to apply to the instance like to any cell. Derates
+    on named library cells (the SRAMs) are dropped, since those cells
+    are inside the model.
     """
     lines = []
     clocks = {}
@@ -254,16 +270,12 @@ def top_constraints(text, insertion, source):
         raise CheckError(f"{source}: no port budget counts from the mean clock arrival")
     early = derates.get(("-early", "-cell_delay"), 1.0)
     late = derates.get(("-late", "-cell_delay"), 1.0)
-    if derates.get(("-early", "-net_delay"), early) != early or derates.get(("-late", "-net_delay"), late) != late:
-        raise CheckError(f"{source}: cell and net derates differ, so the clock of the level above has no one derate")
 
-    kept += ["", "# Block instance, not derated again",
-             f"set_timing_derate -early 1.0 -cell_delay [get_cells {INSTANCE}]",
-             f"set_timing_derate -late  1.0 -cell_delay [get_cells {INSTANCE}]",
-             "", f"# Registers of the level above, at the insertion delay of {insertion:.1f} ps"]
+    pin, early_arrival, late_arrival = reference
+    kept += ["", f"# Registers of the level above, at the arrival of {pin}"]
     for twin in clocks.values():
-        kept.append(f"set_clock_latency -min {insertion * early:.2f} [get_clocks {twin}]")
-        kept.append(f"set_clock_latency -max {insertion * late:.2f} [get_clocks {twin}]")
+        kept.append(f"set_clock_latency -min {early_arrival:.2f} [get_clocks {twin}]")
+        kept.append(f"set_clock_latency -max {late_arrival:.2f} [get_clocks {twin}]")
     kept.append(f"set_propagated_clock [get_clocks {{{' '.join(clocks)}}}]")
     return "\n".join(kept) + "\n", (early, late)
 
@@ -275,10 +287,16 @@ CHECKS = ("setup", "hold")
 
 
 def compare(view, names, flat, top, tolerance, table):
-    """Problems of one view, its worst difference and port, and ports compared."""
+    """Problems of one view, its worst difference and port, ports compared and largest credits.
+
+    The top is held against the flat slacks without reconvergence
+    credit. The credit that sign-off gives the flat block is reported
+    beside it.
+    """
     problems = []
     over = []
     worst = None
+    credits = {check: None for check in CHECKS}
     compared = 0
     for port, direction in names:
         sides = {"flat": flat.get(port), "top": top.get(port)}
@@ -293,18 +311,30 @@ def compare(view, names, flat, top, tolerance, table):
         cells = []
         state = "ok"
         for index, check in enumerate(CHECKS, 1):
-            flat_slack, top_slack = sides["flat"][index], sides["top"][index]
+            credited, flat_slack = sides["flat"][index], sides["flat"][index + 2]
+            top_slack = sides["top"][index]
+            if (credited is None) != (flat_slack is None):
+                problems.append(f"{port} {check}: the flat report has a check only "
+                                f"{'without' if credited is None else 'with'} reconvergence credit")
+                state = "one-sided"
+            elif credited is not None:
+                credit = credited - flat_slack
+                cells_credit = f"{credit:.1f}"
+                if credits[check] is None or credit > credits[check][0]:
+                    credits[check] = (credit, port)
+            if credited is None or flat_slack is None:
+                cells_credit = "-"
             if flat_slack is None and top_slack is None:
-                cells += ["none", "none", "-"]
+                cells += ["none", "none", "-", cells_credit]
                 continue
             if flat_slack is None or top_slack is None:
                 side = "flat block" if top_slack is None else "top"
                 problems.append(f"{port} {check}: only the {side} has a check")
-                cells += [fmt(flat_slack), fmt(top_slack), "one-sided"]
+                cells += [fmt(flat_slack), fmt(top_slack), "one-sided", cells_credit]
                 state = "one-sided"
                 continue
             difference = top_slack - flat_slack
-            cells += [fmt(flat_slack), fmt(top_slack), f"{difference:+.1f}"]
+            cells += [fmt(flat_slack), fmt(top_slack), f"{difference:+.1f}", cells_credit]
             if worst is None or abs(difference) > abs(worst[0]):
                 worst = (difference, port, check)
             if abs(difference) > tolerance:
@@ -319,7 +349,7 @@ def compare(view, names, flat, top, tolerance, table):
     for port in sorted(set(top) - {name for name, _ in names}):
         problems.append(f"{port} of the top report is no port of the model")
     problems += [text for *_, text in sorted(over)]
-    return problems, worst, compared, len(over)
+    return problems, worst, compared, len(over), credits
 
 
 def fmt(value):
@@ -329,10 +359,10 @@ def fmt(value):
 def write_table(path, table):
     with open(path, "w") as handle:
         handle.write(f"{'view':<34}{'port':<18}{'dir':<7}{'flat_setup':>11}{'top_setup':>10}{'diff':>7}"
-                     f"{'flat_hold':>10}{'top_hold':>9}{'diff':>7}  state\n")
+                     f"{'credit':>7}{'flat_hold':>10}{'top_hold':>9}{'diff':>7}{'credit':>7}  state\n")
         for view, port, direction, *cells, state in table:
             handle.write(f"{view:<34}{port:<18}{direction:<7}{cells[0]:>11}{cells[1]:>10}{cells[2]:>7}"
-                         f"{cells[3]:>10}{cells[4]:>9}{cells[5]:>7}  {state}\n")
+                         f"{cells[3]:>7}{cells[4]:>10}{cells[5]:>9}{cells[6]:>7}{cells[7]:>7}  {state}\n")
 
 
 # ---------------------------------------------------------------------
@@ -371,10 +401,10 @@ def check_view(args, mode, corner, view, sdc_path, table):
     reports = os.path.join(args.handoff, "reports")
     try:
         model = read_model(model_path, args.cell)
-        insertion = read_mean_arrival(os.path.join(reports, f"{view}_clock_latency.txt"))
-        flat = read_ports(os.path.join(reports, f"{view}_ports.tsv"))
+        insertion, reference = read_clock_arrival(os.path.join(reports, f"{view}_clock_latency.txt"))
+        flat = read_ports(os.path.join(reports, f"{view}_ports.tsv"), FLAT_HEADER)
         with open(sdc_path) as handle:
-            sdc, derates = top_constraints(handle.read(), insertion, sdc_path)
+            sdc, derates = top_constraints(handle.read(), reference, sdc_path)
     except (OSError, CheckError) as error:
         return [f"FAIL  {label} {error}"], False
     low, high = model["tree"]
@@ -396,7 +426,7 @@ def check_view(args, mode, corner, view, sdc_path, table):
         return [f"FAIL  {label} {error}, see {files['log']}"], False
 
     names = [(name, direction) for name, direction in port_bits(model["ports"]) if name not in model["clocks"]]
-    problems, worst, compared, over = compare(view, names, flat, top, args.tolerance, table)
+    problems, worst, compared, over, credits = compare(view, names, flat, top, args.tolerance, table)
     lines = [f"FAIL  {label} {problem}" for problem in problems[:args.show]]
     if len(problems) > args.show:
         lines.append(f"FAIL  {label} and {len(problems) - args.show} more")
@@ -404,8 +434,12 @@ def check_view(args, mode, corner, view, sdc_path, table):
     summary = "no check on either side" if worst is None else \
         f"worst {worst[0]:+.1f} ps at {worst[1]} {worst[2]}"
     lines.append(f"{'PASS' if passed else 'FAIL'}  {label} {summary}, {compared} ports compared, "
-                 f"{over} checks over {args.tolerance:.1f} ps (insertion {insertion:.1f} ps, "
-                 f"derates {derates[0]:.2f} and {derates[1]:.2f}, {seconds:.1f} s)")
+                 f"{over} checks over {args.tolerance:.1f} ps (reference {reference[1]:.1f} to "
+                 f"{reference[2]:.1f} ps, derates {derates[0]:.2f} and {derates[1]:.2f}, {seconds:.1f} s)")
+    given = [f"{check} {credits[check][0]:.1f} ps at {credits[check][1]}" for check in CHECKS
+             if credits[check] is not None]
+    lines.append(f"info  {label} largest reconvergence credit of the flat block: "
+                 f"{', '.join(given) if given else 'none'}")
     return lines, passed
 
 

@@ -55,9 +55,12 @@ def edited_ports(old, new):
 # ---------------------------------------------------------------------
 # Constraints of the top
 # ---------------------------------------------------------------------
+REFERENCE = ("u_core.mid_q/CLK", 296.4, 341.0)
+
+
 def test_top_constraints_of_the_grade():
     text = (ROOT / "constraints" / "sundance_scd_1500_func.sdc").read_text()
-    sdc, derates = check_models.top_constraints(text, 318.7, "func")
+    sdc, derates = check_models.top_constraints(text, REFERENCE, "func")
     assert derates == (0.95, 1.05)
     assert "create_clock -name clk_soc -period 666" in sdc
     assert "set_clock_uncertainty -setup 22 [get_clocks {clk clk_soc}]" in sdc
@@ -65,16 +68,16 @@ def test_top_constraints_of_the_grade():
     assert "at_mean_arrival" not in sdc and "sdc.tcl" not in sdc
     assert "sram_cells" not in sdc and "0.90" not in sdc
     assert "set_timing_derate -late  1.05 -cell_delay\n" in sdc
-    assert "set_timing_derate -late  1.0 -cell_delay [get_cells u_block]" in sdc
-    assert "set_clock_latency -min 302.76 [get_clocks clk_soc]" in sdc
-    assert "set_clock_latency -max 334.63 [get_clocks clk_soc]" in sdc
+    assert "u_block" not in sdc
+    assert "set_clock_latency -min 296.40 [get_clocks clk_soc]" in sdc
+    assert "set_clock_latency -max 341.00 [get_clocks clk_soc]" in sdc
     assert "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]" in sdc
 
 
 def test_budgets_without_mean_arrival_fail():
     text = (CASES / "models_small.sdc").read_text().replace("[at_mean_arrival clk]", "{-clock clk}")
     try:
-        check_models.top_constraints(text, 200.0, "small")
+        check_models.top_constraints(text, REFERENCE, "small")
     except check_models.CheckError as error:
         assert "no port budget counts from the mean clock arrival" in str(error)
     else:
@@ -84,7 +87,7 @@ def test_budgets_without_mean_arrival_fail():
 def test_block_derate_used_elsewhere_fails():
     text = (CASES / "models_small.sdc").read_text() + "set_dont_use $memory_cells\n"
     try:
-        check_models.top_constraints(text, 200.0, "small")
+        check_models.top_constraints(text, REFERENCE, "small")
     except check_models.CheckError as error:
         assert "$memory_cells is used beyond the block's derates" in str(error)
     else:
@@ -110,14 +113,19 @@ def test_small_view_passes(tmp_path):
     assert result.returncode == 0, result.stdout
     assert f"PASS  models  {VIEW:<34} worst +3.4 ps at valid setup, 5 ports compared, 0 checks over 5.0 ps" \
         in result.stdout
+    assert "(reference 190.0 to 210.0 ps," in result.stdout
+    assert f"info  models  {VIEW:<34} largest reconvergence credit of the flat block: " \
+        "setup 4.0 ps at valid, hold 6.0 ps at valid" in result.stdout
     table = (tmp_path / "work" / "models.txt").read_text().splitlines()
     assert len(table) == 6
     spare = [line for line in table if line.split()[1] == "spare"]
-    assert spare and spare[0].split()[3:] == ["none", "none", "-", "none", "none", "-", "ok"]
+    assert spare and spare[0].split()[3:] == ["none", "none", "-", "-", "none", "none", "-", "-", "ok"]
+    valid = [line for line in table if line.split()[1] == "valid"]
+    assert valid and valid[0].split()[3:] == ["427.2", "430.6", "+3.4", "4.0", "84.5", "82.6", "-1.9", "6.0", "ok"]
 
 
 def test_difference_over_tolerance_fails(tmp_path):
-    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("ready\tinput\t510.7", "ready\tinput\t504.5")))
+    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("ready\tinput\t512.2\t-12.5\t510.7", "ready\tinput\t512.2\t-12.5\t504.5")))
     assert result.returncode == 1
     assert "ready setup: top 510.7 ps, flat 504.5 ps, difference +6.2 ps" in result.stdout
     assert "1 checks over 5.0 ps" in result.stdout
@@ -125,32 +133,49 @@ def test_difference_over_tolerance_fails(tmp_path):
 
 
 def test_missing_port_fails(tmp_path):
-    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("data[1]\tinput\t481.0\t-31.3\n", "")))
+    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("data[1]\tinput\t483.0\t-29.3\t481.0\t-31.3\n", "")))
     assert result.returncode == 1
     assert "data[1] is missing from the flat report" in result.stdout
 
 
 def test_extra_port_fails(tmp_path):
-    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("spare\t", "enable\tinput\tnone\tnone\nspare\t")))
+    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("spare\t", "enable\tinput\tnone\tnone\tnone\tnone\nspare\t")))
     assert result.returncode == 1
     assert "enable of the flat report is no port of the model" in result.stdout
 
 
 def test_check_on_one_side_fails(tmp_path):
-    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("valid\toutput\t443.2", "valid\toutput\tnone")))
+    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("valid\toutput\t431.2\t90.5\t427.2", "valid\toutput\tnone\t90.5\tnone")))
     assert result.returncode == 1
     assert "valid setup: only the top has a check" in result.stdout
-    result = check(tmp_path, handoff(tmp_path / "other", ports=edited_ports("spare\tinput\tnone\tnone",
-                                                                            "spare\tinput\tnone\t12.0")))
+    result = check(tmp_path, handoff(tmp_path / "other", ports=edited_ports("spare\tinput\tnone\tnone\tnone\tnone",
+                                                                            "spare\tinput\tnone\t12.0\tnone\t12.0")))
     assert result.returncode == 1
     assert "spare hold: only the flat block has a check" in result.stdout
 
 
 def test_unparsed_line_fails(tmp_path):
-    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("ready\tinput\t510.7\t-12.5",
-                                                                  "ready\tinput\t510.7 ps\t-12.5")))
+    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("ready\tinput\t512.2\t-12.5\t510.7",
+                                                                  "ready\tinput\t512.2\t-12.5\t510.7 ps")))
     assert result.returncode == 1
-    assert f"{VIEW}_ports.tsv line 4 is not understood: ready\tinput\t510.7 ps\t-12.5" in result.stdout
+    assert f"{VIEW}_ports.tsv line 4 is not understood: ready\tinput\t512.2\t-12.5\t510.7 ps" in result.stdout
+
+
+def test_report_without_top_columns_fails(tmp_path):
+    text = (CASES / "models_small_ports.tsv").read_text()
+    ports = "\n".join("\t".join(line.split("\t")[:4]) for line in text.splitlines()) + "\n"
+    result = check(tmp_path, handoff(tmp_path, ports=ports))
+    assert result.returncode == 1
+    assert f"{VIEW}_ports.tsv has no header line port direction setup_ps hold_ps setup_top_ps hold_top_ps" \
+        in result.stdout
+
+
+def test_check_with_credit_only_fails(tmp_path):
+    result = check(tmp_path, handoff(tmp_path, ports=edited_ports("valid\toutput\t431.2\t90.5\t427.2",
+                                                                  "valid\toutput\t431.2\t90.5\tnone")))
+    assert result.returncode == 1
+    assert "valid setup: the flat report has a check only with reconvergence credit" in result.stdout
+    assert "valid setup: only the top has a check" in result.stdout
 
 
 def test_missing_mean_arrival_fails(tmp_path):
@@ -158,6 +183,27 @@ def test_missing_mean_arrival_fails(tmp_path):
     result = check(tmp_path, handoff(tmp_path, latency=latency))
     assert result.returncode == 1
     assert "0 lines of mean register clock arrival" in result.stdout
+
+
+def test_missing_budget_reference_fails(tmp_path):
+    latency = (CASES / "models_small_clock_latency.txt").read_text().replace("budget reference", "reference")
+    result = check(tmp_path, handoff(tmp_path, latency=latency))
+    assert result.returncode == 1
+    assert "0 lines of budget reference" in result.stdout
+
+
+def test_unparsed_budget_reference_fails(tmp_path):
+    latency = (CASES / "models_small_clock_latency.txt").read_text().replace("late 210.0", "late 210.0 ps")
+    result = check(tmp_path, handoff(tmp_path, latency=latency))
+    assert result.returncode == 1
+    assert "line not understood: budget reference u_core.mid_q/CLK early 190.0 late 210.0 ps" in result.stdout
+
+
+def test_budget_reference_early_after_late_fails(tmp_path):
+    latency = (CASES / "models_small_clock_latency.txt").read_text().replace("early 190.0", "early 215.0")
+    result = check(tmp_path, handoff(tmp_path, latency=latency))
+    assert result.returncode == 1
+    assert "budget reference arrives early at 215.0 ps and late at 210.0 ps" in result.stdout
 
 
 def test_insertion_outside_the_model_fails(tmp_path):
@@ -176,13 +222,13 @@ def test_missing_model_fails(tmp_path):
 
 
 def test_substitute_model_is_checked(tmp_path):
-    # A model whose output rises 10 ps later
+    # A model whose output rises 10 ps later, 10.5 ps with the late derate
     text = (CASES / "models_small.lib").read_text().replace('values ("320.0")', 'values ("330.0")')
     slower = tmp_path / "slower.lib"
     slower.write_text(text)
     result = check(tmp_path, handoff(tmp_path), "--model", f"{VIEW}={slower}")
     assert result.returncode == 1
-    assert "valid setup: top 436.6 ps, flat 443.2 ps, difference -6.6 ps" in result.stdout
+    assert "valid setup: top 420.1 ps, flat 427.2 ps, difference -7.1 ps" in result.stdout
 
 
 # ---------------------------------------------------------------------
