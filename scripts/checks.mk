@@ -31,7 +31,7 @@ CHECK_TESTS     := tests/test_scan_shift.py tests/test_control_x.py tests/test_c
                    tests/test_vt_mix.py tests/test_idle_power.py tests/test_write_activity.py \
                    tests/test_pin_slew.py tests/test_check_models.py
 
-.PHONY: checks grade-checks check-models check-pin-slew check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
+.PHONY: checks grade-checks check-models check-models-bad check-pin-slew check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
         check-idle-power check-activity test-checks
 
 checks: check-scan-shift check-control-x check-control-x-netlist check-gated-flops check-slvt \
@@ -119,6 +119,29 @@ MODEL_CHECK      = python3 scripts/check_models.py --handoff $(MODEL_HANDOFF) \
 
 check-models:
 	$(MODEL_CHECK) $(MODEL_VIEWS) --work $(CHECKS_DIR)/models
+
+# The grade's SS func view written from the scan-shift constraints and
+# checked in place of the good one. The target passes only when the
+# check fails on ports, so that a model of the wrong mode is seen to be
+# caught. A model written with the driving cell kept is no bad model
+# with the layout tool, whose model writer leaves the driver out.
+BAD_MODEL_VIEW   = $(call view_name,$(GRADE),func,SS)
+BAD_MODEL_DIR    = $(CHECKS_DIR)/models_bad
+BAD_MODEL        = $(BAD_MODEL_DIR)/$(BAD_MODEL_VIEW).lib
+
+check-models-bad:
+	@mkdir -p $(BAD_MODEL_DIR)
+	MODEL_DB=$(LAYOUT_DIR)/final.odb MODEL_SPEF=$(MODEL_HANDOFF)/sundance_scd_SS.spef \
+	  MODEL_SDC=constraints/sundance_scd_scan_shift.sdc MODEL_NAME=$(BAD_MODEL_VIEW) MODEL_LIB=$(BAD_MODEL) \
+	  THREADS=$(CHECK_THREADS) $(LAYOUT_TOOL) -exit scripts/wrong_mode_model.tcl > $(BAD_MODEL_DIR)/write.log 2>&1 \
+	  || { tail -20 $(BAD_MODEL_DIR)/write.log; exit 1; }
+	$(MODEL_CHECK) --view func,SS,$(BAD_MODEL_VIEW) --model $(BAD_MODEL_VIEW)=$(BAD_MODEL) \
+	  --work $(BAD_MODEL_DIR) > $(BAD_MODEL_DIR)/check.txt; status=$$?; cat $(BAD_MODEL_DIR)/check.txt; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL  models  $(BAD_MODEL_VIEW) +\S+ (setup|hold): " $(BAD_MODEL_DIR)/check.txt; then \
+	    echo "PASS  models-bad  the check failed the model of the wrong mode on its ports"; \
+	  else \
+	    echo "FAIL  models-bad  the check did not fail the model of the wrong mode on its ports"; exit 1; \
+	  fi
 
 # ---------------------------------------------------------------------
 # Tests of the scripts
