@@ -32,7 +32,7 @@ RTL_FILES   := $(filter-out sim/%,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(FILE_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-sizes floorplan place floorplan-check early image doc-image test FORCE \
-        cts route final gds equiv eco views net-slew buffer-counts clock-report doc-clock-image \
+        cts route final gds equiv eco views net-slew buffer-counts clock-report clock-gates doc-clock-image \
         path-classes port-timing doc-vt-image
 all: place
 
@@ -268,6 +268,13 @@ clock-report: $(LAYOUT_DIR)/final.odb
 	    || { tail -20 $(LAYOUT_DIR)/clock_report_$$corner.log; exit 1; }; \
 	done
 	@cat $(addprefix $(LAYOUT_DIR)/reports/clock_report_final_,$(addsuffix .txt,SS TT FF))
+
+# Tree under each clock gate and the longest leaf nets of a saved stage
+GATE_STAGE ?= final
+
+clock-gates: $(LAYOUT_DIR)/$(GATE_STAGE).odb
+	GATE_STAGE=$(GATE_STAGE) $(call run_layout,scripts/clock_gates.tcl,$(LAYOUT_DIR)/clock_gates_$(GATE_STAGE).log)
+	@cat $(LAYOUT_DIR)/reports/clock_gates_$(GATE_STAGE).txt
 
 # Drawing of the clock tree for the documents
 doc-clock-image: $(LAYOUT_DIR)/final.odb
