@@ -63,14 +63,16 @@ proc delay_macro_launches {} {
   # Launching register of each SRAM input that misses the margin
   set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
   array set macro_pins {}
+  array set launching {}
   foreach pin $macro_inputs {
     set paths [find_timing_paths -to $pin -path_delay min -scenes ff]
     if {[llength $paths] == 0} continue
     set path [lindex $paths 0]
-    if {[get_property $path slack] >= $hold_margin} continue
     set start [get_property $path startpoint]
     if {[get_property $start direction] ne "output"} continue
     set register [get_full_name [get_cells -of_objects $start]]
+    set launching($register) 1
+    if {[get_property $path slack] >= $hold_margin} continue
     lappend macro_pins($register) $pin
   }
 
@@ -81,17 +83,54 @@ proc delay_macro_launches {} {
     lappend groups([get_full_name [get_nets -of_objects $clock_pin]]) $register
   }
 
-  set report {}
+  # A gate that clocks launching registers alone takes the delay at its
+  # own clock pin, and gates that hang on one net share it, so that one
+  # branch serves them all in place of one for each gate.
+  set entries {}
+  array set shared {}
   foreach leaf [lsort [array names groups]] {
-    set registers $groups($leaf)
+    set net    [get_nets $leaf]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set members {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set member [get_full_name [get_cells -of_objects $load]]
+      if {![info exists launching($member)]} {
+        set members {}
+        break
+      }
+      lappend members $member
+    }
+    if {[string match ICG* [get_property $driver ref_name]] && [llength $members]} {
+      set gate [get_full_name $driver]
+      set above [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
+      lappend shared($above) $gate $members
+    } else {
+      lappend entries [list $leaf [lmap register $groups($leaf) { get_pins $register/CLK }] $groups($leaf) {}]
+    }
+  }
+  foreach above [lsort [array names shared]] {
+    set gate_pins {}
+    set enable_pins {}
+    set registers {}
+    foreach {gate members} $shared($above) {
+      lappend gate_pins [get_pins $gate/CLK]
+      lappend enable_pins [get_pins $gate/ENA]
+      lappend registers {*}$members
+    }
+    lappend entries [list $above $gate_pins $registers $enable_pins]
+  }
+
+  set report {}
+  foreach entry $entries {
+    lassign $entry leaf insert_pins registers enable_pins
     set clock_pins {}
-    set data_pins  {}
+    set data_pins  $enable_pins
     set fed_pins   {}
     foreach register $registers {
       lappend clock_pins [get_pins $register/CLK]
       lappend data_pins  [get_pins -of_objects [get_cells $register] \
                             -filter "name == D"]
-      lappend fed_pins   {*}$macro_pins($register)
+      if {[info exists macro_pins($register)]} { lappend fed_pins {*}$macro_pins($register) }
     }
     set fed_before  [worst_slack $fed_pins min ff]
     set data_before [worst_slack $data_pins min ff]
@@ -101,7 +140,7 @@ proc delay_macro_launches {} {
     set deficit [hold_deficit $fed_pins $hold_margin]
     set added 0
     while {$added < $macro_delay_levels && [worst_slack $fed_pins min ff] < $hold_margin} {
-      set buffer [insert_buffer -load_pins $clock_pins -buffer_cell $macro_delay_buffer \
+      set buffer [insert_buffer -load_pins $insert_pins -buffer_cell $macro_delay_buffer \
                     -buffer_name macro_launch -net_name macro_launch]
       estimate_parasitics -placement
       # A buffer that costs the registers' own hold margin, gains little
@@ -110,11 +149,11 @@ proc delay_macro_launches {} {
       # of what the registers launch under the floor is taken out again.
       set deficit_now [hold_deficit $fed_pins $hold_margin]
       set slew 0.0
-      foreach pin $clock_pins { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+      foreach pin [concat $clock_pins $insert_pins] { set slew [expr {max($slew, [get_property $pin slew_max])}] }
       if {[worst_slack $data_pins min ff] < $floor || $slew > $clock_max_slew \
             || [launch_slack $clock_pins] < $setup_floor \
             || $deficit_now > $deficit - $macro_delay_gain * [llength $fed_pins]} {
-        undo_buffer $buffer $clock_pins
+        undo_buffer $buffer $insert_pins
         break
       }
       set deficit $deficit_now

@@ -29,7 +29,15 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 # spread, and their buffers, once kept, were a quarter of the repair
 # cells. They are timed but not kept, and repair below works on the
 # final places alone.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Weight of the gated clock nets
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    [[$inst findITerm GCLK] getNet] setWeight $gate_net_weight
+  }
+}
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
+  -timing_driven_net_weight_max $timing_weight_max
 source flow/scan_stitch.tcl
 source flow/spares.tcl
 

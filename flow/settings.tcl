@@ -130,6 +130,13 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
 set slvt_limit        28.0
+# Timing weights of the most critical nets in global placement reach
+# this cap. The net from a clock gate to its registers weighs as much,
+# because at the default weight of 1 the registers of a small gate
+# followed their wide data nets to both macro rows, and the tree then
+# needed several leaves and launch delays for each gate.
+set timing_weight_max 5
+set gate_net_weight   $timing_weight_max
 
 # Port cells
 # Registers and drivers at the ports are chosen here and held in the
