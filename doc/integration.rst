@@ -644,6 +644,12 @@ The next change in metal can start from either database. A spare flop
 has no clock, and its use changes the clock tree (specification
 section 12.6).
 
+The scripts of the metal-change method that made ECO A (the register
+cone comparison, the control point search, the patched source list and
+the spare cell drawing) are kept in release 1.3's commit 2f7c2d8, with
+their tests. No target of a later release runs them, so they are not in
+this tree.
+
 12. Checks and open points
 ==========================
 

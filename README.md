@@ -105,11 +105,6 @@ The SLVT cells of the same layout in red, the other cells in grey, and
 the port cells held at the west and east edges in yellow, drawn by
 `make doc-vt-image`.
 
-![Spare cells and ECO A](doc/spares_eco.png)
-
-The spare clusters of release 1.3 (yellow frames) over the macros
-(grey) and the registers (blue dots), with the spare AND2 that ECO A
-used in metal (red). Release 2.0 keeps the clusters in the base layers.
 
 ## Closed and open
 
@@ -145,10 +140,6 @@ Open for release 2.0:
   sections 6 and 8); the result outputs' setup at 1.35 GHz rose from
   +48.9 to +135.4 ps.
 - The hold slack at FF is +5.7 ps, 0.7 ps over its target.
-- The scripts of the metal-change method (`scripts/cone_diff.py`,
-  `scripts/eco_control.py`, `scripts/eco_sources.py`,
-  `scripts/spare_picture.tcl`) are kept for later changes but no make
-  target runs them now.
 
 Open from release 1.3 and earlier, unchanged here: the placed and routed
 cell targets of release 1.1 were missed; a spare flop has no clock
