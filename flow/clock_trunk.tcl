@@ -301,6 +301,31 @@ foreach name $port_gates {
     [mean_arrival $registers] $block_mean]
 }
 
+# Registers without a gate stand at the outer taps with the port
+# registers. Where they end later than the block's mean by more than the
+# port tolerance, a padding buffer that the tree put ahead of their leaf
+# driver comes out again, as a gate delay does above.
+foreach driver $leaf_drivers {
+  set registers [tap_registers $driver]
+  set removed 0
+  while {[mean_arrival $registers] > $block_mean + $clock_port_tolerance} {
+    set above [get_nets -of_objects [input_pin $driver]]
+    set padding [get_cells -of_objects [get_pins -of_objects $above -filter "direction == output"]]
+    if {![string match BUF* [get_property $padding ref_name]] \
+          || [llength [get_pins -of_objects $above -filter "direction == input"]] != 1} break
+    set upper [get_nets -of_objects [input_pin $padding]]
+    disconnect_pin $above [input_pin $driver]
+    disconnect_pin $upper [input_pin $padding]
+    connect_pin $upper [input_pin $driver]
+    delete_instance $padding
+    delete_net $above
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts [format "Clock trunk: %s registers at %.1f ps after %d padding buffers out, block mean %.1f ps" \
+    [get_full_name $driver] [mean_arrival $registers] $removed $block_mean]
+}
+
 # Wide groups that still come early get delay ahead of their gate
 foreach name $wide_gates {
   set registers [gate_registers $name]

@@ -156,9 +156,11 @@ while {($misses ne "" || ($eco_script ne "" && $rounds == 0)) && $rounds < $eco_
   }
 
   # Hold and setup on the layout's own extraction, which is still
-  # loaded. Repair aims a picosecond over each floor, since it stops at
-  # its margin and the check below takes the floor as a strict bound.
-  set repair_margin [expr {$eco_hold_floor + 1}]
+  # loaded. Repair aims over each floor, since it stops at its margin
+  # and the check below takes the floor as a strict bound. Hold buffers
+  # lost up to 1.8 ps between the repair's estimate of their new wires
+  # and the extraction of the rerouted nets, so hold aims 2 ps over.
+  set repair_margin [expr {$eco_hold_floor + 2}]
   if {[lsearch -glob $misses "hold func*"] >= 0} {
     repair_timing -hold -hold_margin $repair_margin {*}$hold_repair_options
   }

@@ -19,6 +19,12 @@ set scan_heads [get_cells -of_objects [get_fanout -from [get_ports scan_in*] -en
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $scan_head_hold_extra}] \
   [get_pins -of_objects $scan_heads -filter "name == CLK"]
 
+# Pixel input registers
+set pixel_registers [get_cells -of_objects \
+  [get_fanout -from [get_ports {pix_tdata* pix_tuser pix_tlast pix_tvalid}] -endpoints_only]]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $pixel_hold_extra}] \
+  [get_pins -of_objects $pixel_registers -filter "name == CLK"]
+
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------

@@ -36,8 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     [[$inst findITerm GCLK] getNet] setWeight $gate_net_weight
   }
 }
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
-  -timing_driven_net_weight_max $timing_weight_max
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 source flow/scan_stitch.tcl
 source flow/spares.tcl
 

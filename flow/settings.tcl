@@ -130,13 +130,13 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
 set slvt_limit        28.0
-# Timing weights of the most critical nets in global placement reach
-# this cap. The net from a clock gate to its registers weighs as much,
-# because at the default weight of 1 the registers of a small gate
-# followed their wide data nets to both macro rows, and the tree then
-# needed several leaves and launch delays for each gate.
-set timing_weight_max 5
-set gate_net_weight   $timing_weight_max
+# The net from a clock gate to its registers weighs as much in global
+# placement as the most critical data nets, whose timing weights reach
+# the placer's default cap of 5. At the default weight of 1 the
+# registers of a small gate followed their wide data nets to both macro
+# rows, and the tree then needed several leaves and launch delays for
+# each gate.
+set gate_net_weight   5
 
 # Port cells
 # Registers and drivers at the ports are chosen here and held in the
@@ -305,6 +305,11 @@ set sram_hold_extra   15
 # estimated, 8 ps routed on chain 15 of release 1.3). The heads now
 # stand by their ports, so only a small extra margin is kept.
 set scan_head_hold_extra 10
+# The pixel input registers stand at their pins, so only hold padding
+# delays their data from a zero input delay. At the plain margin their
+# hold at FF came to 14.6 ps once routed, against the 18 ps that the
+# level above was given in release 2.0, so they are repaired 10 ps over.
+set pixel_hold_extra  10
 
 # ---------------------------------------------------------------------
 # Routing
