@@ -34,38 +34,59 @@ sections 13 and 14). It was signed off at both grades from commit
 3465610 (Sundance-SCD Runs, Run 11). Its views carry the grade in their
 names: the 1.5 GHz grade's timing models and constraints are
 ``sundance_scd_1500_MODE_CORNER.lib`` and ``.sdc``, and those of the
-1.35 GHz grade keep the names of the earlier releases. ``make
-handoff`` on that commit writes every view of both grades. The 2.0
-layout keeps release 1.3's LEF abstract unchanged, byte for byte, so
-either release drops into the same slot. The figures of release 2.0,
-from its whole sign-off run and the own checks at each grade, are given
-in the following table; the rest of this document gives release 1.3's.
+1.35 GHz grade keep the names of the earlier releases.
+
+Release 2.1 has the function, RTL, ports, outline, pin plan, macro
+places and LEF abstract of release 2.0 (the LEF is byte-identical to
+release 1.3's) and a new layout of the same netlist, with a smaller
+clock tree under the stage gates (Sundance-SCD Runs, Run 12). It was
+signed off at 1.5 GHz from commit f1c6064; the whole run of its
+1.35 GHz configuration had not ended when this document was written,
+and its figures below come from that run's slack check and from the
+own checks run alone on the same build. ``make handoff`` on that
+commit writes every view of both grades. Release 2.0 stays
+buildable from its commit, and either release drops into the same
+slot. The figures of release 2.1 and 2.0, from their whole sign-off
+runs and the own checks at each grade, are given in the following
+table; the rest of this document gives release 1.3's unless a section
+names another.
 
 =========================================  ===============  ===============  ===============
-Figure                                     2.0, 1.5 GHz     2.0, 1.35 GHz    1.3, 1.35 GHz
+Figure                                     2.1, 1.5 GHz     2.1, 1.35 GHz    2.0, 1.5 GHz
 =========================================  ===============  ===============  ===============
-Clock period, functional mode              666 ps           740 ps           740 ps
-Insertion delay, mean, SS                  321.7 ps         321.7 ps         324.2 ps
-Insertion delay, mean, TT                  255.6 ps         255.6 ps         257.6 ps
-Insertion delay, mean, FF                  218.0 ps         218.0 ps         220.1 ps
-Port register skew, worst                  17.7 ps          17.7 ps          18.7 ps
-Setup slack, SS                            +18.3 ps         +92.3 ps         +21.9 ps
-Hold slack, FF                             +5.7 ps          +5.7 ps          +5.4 ps
-Standard cells, sustained run, TT          23.64 mW         21.30 mW         20.61 mW
-Standard cells, idle, share of full load   7.39%            7.49%            7.48%
-Total with the macro estimates, TT         130.55 mW        117.67 mW        117.08 mW
-Static IR drop, VDD and VSS                0.98%, 0.76%     0.88%, 0.68%     0.85%, 0.62%
+Clock period, functional mode              666 ps           740 ps           666 ps
+Insertion delay, mean, SS                  322.8 ps         322.8 ps         321.7 ps
+Insertion delay, mean, TT                  258.0 ps         258.0 ps         255.6 ps
+Insertion delay, mean, FF                  221.2 ps         221.2 ps         218.0 ps
+Budget reference, SS, early/late           293.0/340.6 ps   293.0/340.6 ps   296.4/341.0 ps
+Budget reference, TT, early/late           234.0/270.6 ps   234.0/270.6 ps   234.2/271.0 ps
+Budget reference, FF, early/late           200.4/231.2 ps   200.4/231.2 ps   200.1/230.1 ps
+Register clock spread, SS                  36.7 ps          36.7 ps          49.4 ps
+Port register skew, worst                  20.6 ps          20.6 ps          17.7 ps
+Setup slack, SS                            +23.7 ps         +97.7 ps         +18.3 ps
+Hold slack, FF                             +8.5 ps          +8.5 ps          +5.7 ps
+Clock, sustained run, TT                   5.650 mW         5.085 mW         5.88 mW
+Standard cells, sustained run, TT          23.45 mW         21.12 mW         23.64 mW
+Standard cells, idle, share of full load   7.73%            7.83%            7.39%
+Total with the macro estimates, TT         130.44 mW        not yet          130.55 mW
+Static IR drop, VDD and VSS                0.92%, 0.85%     passed           0.98%, 0.76%
 =========================================  ===============  ===============  ===============
+
+The insertion delay is the mean clock arrival over the 22,737 register
+clock pins in the sign-off run's timing of each corner. The port
+budgets count from the budget reference register, whose early and late
+arrival with derates each view's ``reports/<view>_clock_latency.txt``
+gives (section 2.2). The spread is that of the register clock arrival
+at SS without derates, SRAM launch registers apart, from ``make
+clock-report``.
 
 The macro estimates of the 1.5 GHz grade are those of the 1.35 GHz
 grade scaled by 1.5/1.35 and rounded up: 4.45 mW for each
 ``fakeram7_256x256``, 2.23 mW for each ``fakeram_256x128`` and 1.12 mW
-for the ``fakeram7_128x64``. A new SoC at 1.35 GHz takes release 2.0
-with the 1.35 GHz grade's views: it carries change A in the base
-layers and 70 ps more setup slack, for 0.7 mW more standard-cell power.
-An SoC that has already integrated release 1.3 (commit 2f7c2d8) can
-keep it, since the abstract and pins are the same. An SoC at 1.5 GHz
-takes release 2.0 with the ``sundance_scd_1500`` views.
+for the ``fakeram7_128x64``. A new SoC at 1.35 GHz takes release 2.1
+with the 1.35 GHz grade's views, and an SoC at 1.5 GHz takes it with the
+``sundance_scd_1500`` views. An SoC that has already integrated release
+2.0 or 1.3 can keep it, since the abstract and pins are the same.
 
 2. Views
 ========
@@ -113,6 +134,11 @@ that names the script that wrote them. Reports of each mode and corner
 (clock latency and skew, worst slack, and the setup and hold slack of
 every port) are written to ``$(BUILD)/eco/handoff/reports/``, together with
 the constraints and the per-load table of each ``scan_en`` window.
+From release 2.1, ``make handoff`` writes them to
+``$(BUILD)/handoff/reports/``, the clock latency report also names the
+budget reference register with its early and late arrival, and the port
+report gives each port's slack with and without the reconvergence
+credit (``setup_top_ps`` and ``hold_top_ps``).
 
 2.2 Timing models and parasitics
 --------------------------------
@@ -126,11 +152,28 @@ three SPEF files hold the same wires, and SS (maximum RC) and FF
 (minimum RC) differ only in their cells.
 
 The models are written from each mode's SDC without the
-``set_driving_cell`` line, which would otherwise be counted into every
-arc. They carry the block's own derates (5% on cells and nets, 10% on
-the SRAMs), so the level above must not derate the block instance
-again. The clock tree delay is inside the models as
-``max_clock_tree_path`` and ``min_clock_tree_path``. ``scan_en`` is
+``set_driving_cell`` line. The check arcs (setup and hold) carry the
+block's own derates (5% on cells and nets, 10% on the SRAMs). The delay
+arcs (clock-to-output and the clock tree paths) are written without
+them, so the level above applies its own cell-delay derates to the
+block instance as to any cell, and no cell-check derate. The clock
+insertion delay is inside the arcs: clock-to-output runs from the
+``clk`` pin through the tree, and setup and hold are taken at the
+``clk`` pin, so the level above times the block from its ``clk`` pin
+with no latency of its own for it. The tree delay is also given as
+``max_clock_tree_path`` and ``min_clock_tree_path``.
+
+The port budgets count from the clock arrival of one register of the
+block (the budget reference), early and late, which each view's
+``reports/<view>_clock_latency.txt`` gives. Registers of the level above
+that exchange data with the block should be clocked at that arrival.
+``make check-models`` times each model as the one instance of a top with
+the grade's constraints at its ports and the level above's clock at the
+reference arrival, and compares every port's setup and hold with the
+flat block's (section 12). The flat block's figures for this comparison
+are taken without the credit for the clock path that the reference
+register shares with the port's register, since a register of the level
+above shares none beyond ``clk``; the credit is given per view. ``scan_en`` is
 held by case analysis in both models, so it has no arcs, and in the
 functional model ``scan_out`` has none either. ``pix_tdata[63:58]``
 have none in either model because the block never reads them. The
@@ -673,8 +716,33 @@ of ``scan_en`` at all 22,737 scan flops and 163 clock gates were traced
 in the hand-off netlist, and the supply stacks on the SRAM bars were
 counted in the hand-off DEF.
 
-The following was not run. No timing of the level above was done with
-the models, and the models were not compared with flat timing above.
+For release 2.1, ``make check-models`` ran at both grades in the whole
+sign-off run (Sundance-SCD Runs, Run 12). It times each of the twelve
+models as the one instance of a top and compares every port's setup and
+hold with the flat block's, without the reconvergence credit that the
+top cannot have. The worst difference of each view and the largest
+credit that the flat budgets take are given in the following table.
+
+=================  ===================================  ======================================
+View               Worst difference, port               Largest credit, setup and hold
+=================  ===================================  ======================================
+func SS            -0.7 ps, ``res_tdata[62]`` setup     26.6 ps, 26.6 ps at ``pix_tready``
+func TT            -0.6 ps, ``res_tdata[45]`` setup     22.0 ps, 21.9 ps at ``pix_tready``
+func FF            -0.5 ps, ``res_tdata[51]`` setup     9.9 ps, 9.9 ps
+scan_shift SS      -0.9 ps, ``scan_out[5]`` setup       46.8 ps, 46.8 ps at ``scan_out[6]``
+scan_shift TT      -0.9 ps, ``scan_out[7]`` setup       22.0 ps, 22.0 ps
+scan_shift FF      -0.6 ps, ``scan_out[8]`` setup       17.9 ps, 17.9 ps at ``scan_out[4]``
+=================  ===================================  ======================================
+
+The same worst differences came out at the 1.35 GHz grade, whose models have the same arcs (``make check-models GRADE=1350``). A negative difference means that the
+top reads less slack than the flat block, which is the safe side.
+
+The check failed, as it must, on a model of the SS functional view
+written from the shift-mode constraints (``make check-models-bad``).
+
+The following was not run. No timing of a real level above was done
+with the models, and the models were not compared with flat timing of
+the block inside a top.
 LVS of ``sundance_scd_lvs.v`` against the GDS was not run at this
 level. The scan shift model has not been used by a scan flow above.
 The LEF was not compared again with the layout tool's own abstract of

@@ -229,3 +229,17 @@ taps and macros over the core.
      - 0
      - 414.72 x 259.20
      - 61.94
+   * - `12 clock tree <12_clock_tree.rst>`_
+     - f1c6064
+     - whole sign-off, both grades
+     - 2
+     - 79,534
+     - 90,076
+     - 93,798
+     - +23.7 (1.5 GHz), +97.7 (1.35 GHz)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.89
