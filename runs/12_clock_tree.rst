@@ -344,6 +344,10 @@ ended when this record was written: 26 of its checks had passed (slack, clocks, 
             setup_slack_ns=0.023666 hold_slack_ns=0.008509 ...
    SIGNOFF PASS sundance_scd_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+``runs/signoff.csv`` holds the 1.5 GHz configuration's records from this
+run; its ``sundance_scd`` rows are still those of release 2.0 until the
+1.35 GHz configuration's run ends.
+
 Excerpts of the 1.5 GHz configuration's items and the own checks:
 
 .. code-block:: text

@@ -19,15 +19,15 @@ sundance_scd_1500,bench_cycles,49325
 sundance_scd_1500,bench_region_interval_cycles,128
 sundance_scd_1500,bench_samples_per_cycle,4
 sundance_scd_1500,bench_strip_latency_cycles,168
-sundance_scd_1500,cell_area_um2,15643.9
+sundance_scd_1500,cell_area_um2,15595
 sundance_scd_1500,core_area_um2,107495
 sundance_scd_1500,die_area_um2,110425
 sundance_scd_1500,excepted_endpoints,0
 sundance_scd_1500,exceptions,2
-sundance_scd_1500,hold_slack_ns,0.005747
+sundance_scd_1500,hold_slack_ns,0.008509
 sundance_scd_1500,period_ns,0.666
-sundance_scd_1500,power_mw,130.55
-sundance_scd_1500,setup_slack_ns,0.018318
+sundance_scd_1500,power_mw,130.442
+sundance_scd_1500,setup_slack_ns,0.023666
 sundance_scd_1500,synth_cells,79534
 sundance_scd_1500,timed_endpoints,101124
-sundance_scd_1500,wire_length_um,1.17321e+06
+sundance_scd_1500,wire_length_um,1.18139e+06
