@@ -40,10 +40,9 @@ Release 2.1 has the function, RTL, ports, outline, pin plan, macro
 places and LEF abstract of release 2.0 (the LEF is byte-identical to
 release 1.3's) and a new layout of the same netlist, with a smaller
 clock tree under the stage gates (Sundance-SCD Runs, Run 12). It was
-signed off at 1.5 GHz from commit f1c6064; the whole run of its
-1.35 GHz configuration had not ended when this document was written,
-and its figures below come from that run's slack check and from the
-own checks run alone on the same build. ``make handoff`` on that
+signed off at both grades from commit f1c6064; the own-check figures
+of the 1.35 GHz grade below come from those checks run alone on the
+same build. ``make handoff`` on that
 commit writes every view of both grades. Release 2.0 stays
 buildable from its commit, and either release drops into the same
 slot. The figures of release 2.1 and 2.0, from their whole sign-off
@@ -68,8 +67,8 @@ Hold slack, FF                             +8.5 ps          +8.5 ps          +5.
 Clock, sustained run, TT                   5.650 mW         5.085 mW         5.88 mW
 Standard cells, sustained run, TT          23.45 mW         21.12 mW         23.64 mW
 Standard cells, idle, share of full load   7.73%            7.83%            7.39%
-Total with the macro estimates, TT         130.44 mW        not yet          130.55 mW
-Static IR drop, VDD and VSS                0.92%, 0.85%     passed           0.98%, 0.76%
+Total with the macro estimates, TT         130.44 mW        117.57 mW        130.55 mW
+Static IR drop, VDD and VSS                0.92%, 0.85%     0.83%, 0.76%     0.98%, 0.76%
 =========================================  ===============  ===============  ===============
 
 The insertion delay is the mean clock arrival over the 22,737 register

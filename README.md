@@ -21,12 +21,12 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 2.1 is signed off at 1.5 GHz on commit f1c6064
-(Run 12). Its 1.35 GHz configuration and the release bars of both are
-still to be run to their verdicts, and release 2.0 (commit 3465610)
-stays the release signed off at both grades.** Sign-off is the
-machine's `signoff` command, and only its SIGNOFF PASS counts.
-Release 2.1 keeps the function, RTL, outline, pin plan, macro places and LEF abstract of release 2.0 and changes the
+**Status: release 2.1 is signed off at both grades on commit f1c6064
+(Run 12). The release bars of both configurations are still to be run
+on it, and release 2.0 (commit 3465610) stays signed off with its
+release bars.** Sign-off is the machine's `signoff` command, and only
+its SIGNOFF PASS counts. Release 2.1 keeps the function, RTL, outline,
+pin plan, macro places and LEF abstract of release 2.0 and changes the
 layout flow at the cause of 2.0's clock tree growth: the registers of a
 clock gate are kept together in global placement, the SRAM launch
 delay is shared above gates whose registers all feed SRAMs, and padding
@@ -36,12 +36,14 @@ that made the edge port registers late comes out
 - One `make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --record"` run from a
   clean checkout of commit f1c6064, with an empty build folder, gave
   `SIGNOFF PASS sundance_scd_1500: 29 passed; not applicable: frozen,
-  antenna, levels, faults, record`, and every own check of the 1.5 GHz
-  grade and the floorplan checks passed. Its 1.35 GHz configuration
-  had passed 22 of its items (slack among them: setup +97.7 ps at SS,
-  hold +8.5 ps at FF) when this commit was made, and had not ended.
-  The own checks of the 1.35 GHz grade were run alone on the same build
-  (`make grade-checks GRADE=1350`), with the results in the table.
+  antenna, levels, faults, record` and `SIGNOFF PASS sundance_scd: 30
+  passed; not applicable: frozen, antenna, levels, record`, and every
+  own check of the 1.5 GHz grade and the floorplan checks passed.
+  runs/signoff.csv holds its figures. The own checks of the 1.35 GHz
+  grade, which the run takes last, were run alone on the same build
+  before it reached them (`make grade-checks GRADE=1350`, all passed);
+  the table gives those, and the run's own repetition of them had not
+  ended at this commit.
 - The drc check on the same GDS with `--seed 1` and `--seed 2`, each
   with its own output folder, passed with 0 judged markers (227 of
   1,134 windows in each draw).
@@ -65,10 +67,8 @@ release bars passed on both.
 
 The 2.1 columns come from the whole sign-off run of commit f1c6064
 (Run 12) and its own checks, and the cell and tree counts from the flow,
-`make clock-report` and `make clock-gates` on the same layout. The
-1.35 GHz column comes from that run's slack check, its configuration
-not having ended, and from the own checks of that grade run alone on
-the same build. The
+`make clock-report` and `make clock-gates` on the same layout. The 1.35 GHz column's own-check figures come from those checks run
+alone on the same build. The
 2.0 column gives release 2.0 at 1.5 GHz from the whole sign-off run of
 commit 3465610 (Run 11).
 
@@ -92,9 +92,9 @@ commit 3465610 (Run 11).
 | Leaf nets, half perimeter | - | 887 nets, 13,127 um | the same | 1,078 nets, 16,294 um | `make clock-gates` |
 | Clock power, TT, sustained run | release target: at most 5.65 mW at 1.5 GHz | 5.650 mW | 5.085 mW | 5.88 mW | own check |
 | Standard-cell power, TT, sustained run | at most 25 mW at 1.5 GHz; release target 23.64 mW | 23.45 mW | 21.12 mW | 23.64 mW | own check |
-| The same, sign-off power check | - | 23.61 mW (130.44 mW with the macros' estimates) | not yet (run unfinished) | 23.71 mW (130.55 mW) | sign-off |
+| The same, sign-off power check | - | 23.61 mW (130.44 mW with the macros' estimates) | 21.27 mW (117.57 mW) | 23.71 mW (130.55 mW) | sign-off |
 | Idle power, gated flops | at most 15%, at least 90% | 7.73%, 99.75% | 7.83%, 99.75% | 7.39%, 99.75% | own check |
-| Static IR drop | 2.5% per rail | VDD 0.92%, VSS 0.85% | passed, figure not read (run unfinished) | VDD 0.98%, VSS 0.76% | sign-off |
+| Static IR drop | 2.5% per rail | VDD 0.92%, VSS 0.85% | VDD 0.83%, VSS 0.76% | VDD 0.98%, VSS 0.76% | sign-off |
 | Timing models against the layout | every port within 5 ps, 12 views | 6 of 6 views within 0.9 ps at each grade (worst -0.9 ps, `scan_out[5]`, shift mode at SS) | the same | not checked | own check |
 | DRC, LVS, routing | clean | pass; drc draws `--seed 1` and `--seed 2` pass | the same | pass; drc draws pass | sign-off |
 | SLVT share | at most 28%; release target 10% | 8.27% (7,758 of 93,798 cells) | the same layout | 8.2% | own check |
@@ -133,14 +133,11 @@ hand-off timing models against the flat layout at both grades, with
 the views publishing the budget reference arrival and the port slacks
 without reconvergence credit; the integration notes corrected on how
 the level above derates the models; the metal-change scripts removed,
-with release 1.3's commit keeping them; the whole sign-off run of the 1.5 GHz configuration with every own check; the two further drc draws.
+with release 1.3's commit keeping them; the whole sign-off run of both configurations with every own check; the two further drc draws.
 
 Open for release 2.1:
-- The 1.35 GHz configuration's whole sign-off run on this layout
-  to its verdict, and the release bars (`--release`) of both
-  configurations. The 1.35 GHz figures in the table come from its
-  slack check in the unfinished whole run and from its own checks run
-  alone.
+- The release bars (`--release`) of both configurations on this
+  layout.
 - The clock group's power at 1.5 GHz is 5.650 mW (5.6503 mW) against
   a target of at most 5.65 mW ([runs/12](runs/12_clock_tree.rst),
   section 6).
@@ -166,7 +163,7 @@ cells' pins.
 
 | Release | Commit | Sign-off run | What changed |
 |---|---|---|---|
-| 2.1 | f1c6064 | [Run 12](runs/12_clock_tree.rst) | same netlist, outline, pins and LEF as 2.0; registers of each clock gate kept together in placement, SRAM launch delay shared above gates, padding out at the edge port registers, pixel input hold margin; 1,090 tree cells and 46 launch buffers against 1,319 and 151; own check of the timing models against the layout; signed off at 1.5 GHz, the 1.35 GHz verdict and the release bars to come |
+| 2.1 | f1c6064 | [Run 12](runs/12_clock_tree.rst) | same netlist, outline, pins and LEF as 2.0; registers of each clock gate kept together in placement, SRAM launch delay shared above gates, padding out at the edge port registers, pixel input hold margin; 1,090 tree cells and 46 launch buffers against 1,319 and 151; own check of the timing models against the layout; signed off at both grades; release bars to come |
 | 2.0 | 3465610 | [Run 11](runs/11_grade_1500.rst) (trials T1 to T7; whole run of T7) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; signed off at both grades |
 | 1.3 | 2f7c2d8 | [Run 09](runs/09_spares.rst), [Run 10](runs/10_eco_a.rst) | 40 clusters of spare cells in the base layers; routed repair holds the slew to 256 ps and the setup to 20 ps at SS, and the scan chain heads get hold margin before routing; engineering change A in metal with one spare AND2 and 4 rerouted nets, signed off with its own configuration and a frozen table; hand-off views of the ECO layout |
 | 1.2 | 231f2e1 | [Run 08](runs/08_clock.rst) | designed clock distribution: root at the pin, center driver and five taps from the floorplan on M6 and M7, gates moved to their groups and hung on the nearest tap, the ring gate above the taps, delayed clocks for port-enabled gates; 1,182 tree cells against 1,672; clock report and clock tree drawing |
