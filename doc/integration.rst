@@ -40,9 +40,7 @@ Release 2.1 has the function, RTL, ports, outline, pin plan, macro
 places and LEF abstract of release 2.0 (the LEF is byte-identical to
 release 1.3's) and a new layout of the same netlist, with a smaller
 clock tree under the stage gates (Sundance-SCD Runs, Run 12). It was
-signed off at both grades from commit f1c6064; the own-check figures
-of the 1.35 GHz grade below come from those checks run alone on the
-same build. ``make handoff`` on that
+signed off at both grades from commit f1c6064. ``make handoff`` on that
 commit writes every view of both grades. Release 2.0 stays
 buildable from its commit, and either release drops into the same
 slot. The figures of release 2.1 and 2.0, from their whole sign-off

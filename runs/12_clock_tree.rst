@@ -337,11 +337,11 @@ configuration ended after 95 minutes, 85 of them beside the two drc
 draws below and a CI run at low priority, and the own checks of that
 grade followed. The 1.35 GHz configuration started at 08:55 and ended at
 10:19. Its slack check gave setup +97.7 ps at SS and hold +8.5 ps
-at FF. The own checks of the 1.35 GHz grade, which the run takes last,
-had not ended when this record was written; the same checks were run
-alone on the same build before the run reached them (``make
-grade-checks GRADE=1350`` with a checks folder of their own, 14
-minutes) and passed:
+at FF. The own checks of the 1.35 GHz grade followed, and the run ended
+after 208 minutes with ``1500: signoff 0, checks 0; 1350: signoff 0,
+checks 0``. The same checks had also been run alone on the build while
+the run was busy (``make grade-checks GRADE=1350`` with a checks folder
+of their own, 14 minutes), with the same figures:
 
 .. code-block:: text
 
@@ -472,9 +472,8 @@ their routed layouts in this run.
   model written with the FF parasitics at SS was not caught (within
   0.7 ps), which was not traced further.
 - The release bars (``--release``) of both configurations were not run
-  on this layout in this run's time. The whole run's own checks of the
-  1.35 GHz grade, which it takes last, had not ended when this record
-  was written; the same checks run alone on the build passed.
+  on this layout in this run's time. The whole run took 208 minutes, 85 of them beside the drc draws
+and a CI run.
 - CI (``.ci/run``, empty HOME) passed 17 of 17 steps on a clean clone
   of commit 401f9bf in 33.1 minutes, run at low priority beside this
   whole run (the target is 30 minutes alone). An earlier CI run and the

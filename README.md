@@ -37,13 +37,9 @@ that made the edge port registers late comes out
   clean checkout of commit f1c6064, with an empty build folder, gave
   `SIGNOFF PASS sundance_scd_1500: 29 passed; not applicable: frozen,
   antenna, levels, faults, record` and `SIGNOFF PASS sundance_scd: 30
-  passed; not applicable: frozen, antenna, levels, record`, and every
-  own check of the 1.5 GHz grade and the floorplan checks passed.
-  runs/signoff.csv holds its figures. The own checks of the 1.35 GHz
-  grade, which the run takes last, were run alone on the same build
-  before it reached them (`make grade-checks GRADE=1350`, all passed);
-  the table gives those, and the run's own repetition of them had not
-  ended at this commit.
+  passed; not applicable: frozen, antenna, levels, record`, with every own check passing at both grades and the floorplan checks
+  passing (208 minutes, ending `1500: signoff 0, checks 0; 1350:
+  signoff 0, checks 0`). runs/signoff.csv holds its figures.
 - The drc check on the same GDS with `--seed 1` and `--seed 2`, each
   with its own output folder, passed with 0 judged markers (227 of
   1,134 windows in each draw).
@@ -67,8 +63,8 @@ release bars passed on both.
 
 The 2.1 columns come from the whole sign-off run of commit f1c6064
 (Run 12) and its own checks, and the cell and tree counts from the flow,
-`make clock-report` and `make clock-gates` on the same layout. The 1.35 GHz column's own-check figures come from those checks run
-alone on the same build. The
+`make clock-report` and `make clock-gates` on the same layout. The 1.35 GHz grade's own checks were also run alone on the same build
+while the run was busy, with the same figures. The
 2.0 column gives release 2.0 at 1.5 GHz from the whole sign-off run of
 commit 3465610 (Run 11).
 
