@@ -387,10 +387,14 @@ r2 from the first that samples it high again.
 ==========================================  ====================  ==========================================
 Port                                        e1 to e2              From e2 to r3, and after
 ==========================================  ====================  ==========================================
-``pix_tready``                              keeps its value       low from e2, rises at r3, first beat at r4
-``res_tvalid``                              keeps its value       low from e2 until a record is ready
-``res_tlast``, ``refresh_pulse``            keep their values     low from e2
-``res_tdata``                               keeps its value       not reset; unknown until the first beat
+``pix_tready``                              follows the           low from e2, rises at r3, first beat at r4
+                                            handshakes at e1
+``res_tvalid``                              follows the           low from e2 until a record is ready
+                                            handshakes at e1
+``res_tlast``, ``refresh_pulse``            follow the            low from e2
+                                            handshakes at e1
+``res_tdata``                               follows the           not reset, can take a record beat that the
+                                            handshakes at e1      reset discards; unknown until the first beat
 ``scan_out``                                low                   low, while ``scan_en`` is low
 inputs                                      beats at e1, e2       ignored until ``pix_tready`` rises
                                             dropped
@@ -403,9 +407,10 @@ every record not taken by e2 is discarded.
 ======================
 
 The six top bits of the pixel bus, ``pix_tdata[63:58]``, are never
-read. They are the unused top bits of sample 3, zero by the stream
-format, and reserved in both configuration beats. What the block
-drives on each output is given in the following table.
+read. They are the unused top bits of sample 3, ignored like bits
+16k+15 to 16k+10 of every sample, and reserved in both configuration
+beats. What the block drives on each output is given in the following
+table.
 
 ==================  ==================  ===================  ========================  ============================
 Output              Reset               Idle                 Running                   Scan shift
@@ -413,8 +418,12 @@ Output              Reset               Idle                 Running            
 ``pix_tready``      low                 high                 low only while the beat   chain contents
                                                              queue is full
 ``res_tvalid``      low                 low                  high with each beat       chain contents
-``res_tdata``       held, not reset     last beat            record beats              chain contents
-``res_tlast``       low                 last beat            high on the last beat     chain contents
+``res_tdata``       not reset, can      last beat until a    record beats              chain contents
+                    take a record beat  reset
+                    that the reset
+                    discards
+``res_tlast``       low                 last beat until a    high on the last beat     chain contents
+                                        reset, then low
                                                              of a strip record
 ``refresh_pulse``   low                 low                  with a refresh record     chain contents
 ``scan_out[15:0]``  low                 low                  low                       inverted last flop of chain

@@ -60,10 +60,11 @@ flag set is presented on ``res_tdata`` with ``res_tvalid`` high, until
 that beat is taken. Without backpressure it is high for one cycle. It
 is low with every other beat and whenever ``res_tvalid`` is low.
 
-While ``res_tvalid`` is low, ``res_tdata`` and ``res_tlast`` keep the
-values of the last beat presented and carry no meaning. After reset
-``res_tlast`` is low, and ``res_tdata`` is not reset, so it is unknown
-in simulation until the first beat is presented.
+While ``res_tvalid`` is low, ``res_tdata`` and ``res_tlast`` carry no
+meaning. They keep the values of the last beat presented, except that a
+reset clears ``res_tlast`` and can leave in ``res_tdata`` a record beat
+that it discarded. ``res_tdata`` is not reset, so it is unknown in
+simulation until the first beat is presented.
 
 2. Configuration packet
 =======================
@@ -173,8 +174,8 @@ with the minimum reset, where r1 is the fifth edge.
 Edge       Effect
 =========  ============================================================
 e1         The port stage is asserted. ``pix_tready`` and ``res_tvalid``
-           keep their values, so a beat can still be accepted and a
-           result beat taken at e1 and at e2.
+           still follow the handshakes at e1, so a beat can be accepted
+           and a result beat taken at e1 and at e2.
 e2         ``pix_tready``, ``res_tvalid``, ``res_tlast`` and
            ``refresh_pulse`` fall, and the internal reset is asserted.
 e3 to r2   Every register that controls the flow is reset at each of
@@ -185,6 +186,10 @@ r2         The internal reset is released. ``pix_tready`` stays low.
 r3         ``pix_tready`` rises.
 r4         The first beat can be accepted.
 =========  ============================================================
+
+For resets closer together the rule holds edge by edge: ``pix_tready``,
+``res_tvalid``, ``res_tlast`` and ``refresh_pulse`` are low after every
+edge whose previous edge, or the one before it, sampled ``rst_n`` low.
 
 Beats accepted at e1 and e2 are dropped, with the partial strip and the
 partial packet they belong to. A result beat presented before e2 can

@@ -106,11 +106,13 @@ framing errors      a luma beat whose ``pix_tlast`` differs from the
                     strip end given by the beat counters
 ==================  =====================================================
 
-A framing error does not move the beat counters. Every strip record
-carries the three counts after the strip's last luma beat and every
-earlier beat of the stream, so a framing error on that beat is
-included, and a packet that ends after it is counted in the next strip
-record.
+A luma beat with a framing error is still taken as data at the
+position that the beat counters give and moves them like any other
+beat, since ``pix_tlast`` never moves them, so an extra or a missing
+beat shifts every later beat until reset. Every strip record carries
+the three counts after the strip's last luma beat and every earlier
+beat of the stream, so a framing error on that beat is included, and a
+packet that ends after it is counted in the next strip record.
 
 3. Decimation
 =============
@@ -264,8 +266,8 @@ model follows:
   bottom-left samples, and p[-1][0] fills the corner and the whole top
   row.
 * In the last block column the top-right samples repeat p[7][-1].
-* Mode 22 extends its reference through the inverse angle and reads
-  p[-1][9], a bottom-left sample, which carries its substituted value.
+* Mode 22 reads ref[-1] to ref[-3], projected from p[-1][1], p[-1][4]
+  and p[-1][6], so the bottom-left samples do not affect it.
 
 6.2 Block cost
 --------------
