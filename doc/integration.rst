@@ -693,11 +693,12 @@ The next change in metal can start from either database. A spare flop
 has no clock, and its use changes the clock tree (specification
 section 12.6).
 
-The scripts of the metal-change method that made ECO A (the register
-cone comparison, the control point search, the patched source list and
-the spare cell drawing) are kept in release 1.3's commit 2f7c2d8, with
-their tests. No target of a later release runs them, so they are not in
-this tree.
+The scripts and patches of the metal change that made ECO A (the
+register cone comparison, the control point search, the patched source
+list, the spare cell drawing, the change script and its patches) stand
+in ``eco/`` and ``scripts/`` as they were at release 1.3's commit
+2f7c2d8, where they run (``eco/README.rst``). Neither make nor CI runs
+them at this commit.
 
 12. Checks and open points
 ==========================
