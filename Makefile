@@ -205,15 +205,17 @@ $(LAYOUT_DIR)/10_droute.odb: $(STAMPS)/10_droute.sha
 # ---------------------------------------------------------------------
 # ECO on the routed layout
 # ---------------------------------------------------------------------
-# The stage repairs what routing left, on extracted wires, and passes
-# the layout on unchanged when nothing is left. ECO_SCRIPT may name hand
-# edits, made in its first round.
+# The stage gives the SLVT cells that timing spares their LVT twins,
+# repairs what routing left, on extracted wires, and reroutes only the
+# nets that a repair touched. ECO_SCRIPT may name hand edits, made in
+# its first round.
 ECO_SCRIPT ?=
 
 eco: $(LAYOUT_DIR)/11_eco.odb
 
 $(STAMPS)/11_eco.sha: $(LAYOUT_DIR)/10_droute.odb FORCE
-	$(call stamp,flow/eco.tcl flow/tree_builder.tcl $(LOADER) $(SHIFT_SDC) $(LAYOUT_DIR)/10_droute.odb \
+	$(call stamp,flow/eco.tcl flow/tree_builder.tcl flow/vt_recover.tcl $(LOADER) $(SHIFT_SDC) \
+	  $(LAYOUT_DIR)/10_droute.odb \
 	  $(ECO_SCRIPT),ECO_SCRIPT=$(ECO_SCRIPT))
 
 $(LAYOUT_DIR)/11_eco.odb: $(STAMPS)/11_eco.sha

@@ -8,16 +8,15 @@ VIEW_MODES   := func scan_shift
 # The 1.35 GHz grade keeps the view names of the earlier releases
 VIEW_GRADES  := 1500 1350
 view_name     = sundance_scd_$(if $(filter 1350,$(1)),,$(1)_)$(2)_$(3)
-VIEW_SCRIPTS := flow/extract.tcl flow/views.tcl flow/abstract.tcl flow/scan_en_window.tcl
+VIEW_SCRIPTS := flow/extract.tcl flow/views.tcl flow/abstract.tcl
 
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sundance_scd_$(corner).spef)
 HANDOFF_LIBS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
                   $(HANDOFF_DIR)/$(call view_name,$(grade),$(mode),$(corner)).lib)))
 HANDOFF_LEF  := $(HANDOFF_DIR)/sundance_scd.lef
-HANDOFF_SCAN := $(foreach corner,SS FF,$(HANDOFF_DIR)/scan_en_window_$(corner).txt)
 HANDOFF_COPY := $(addprefix $(HANDOFF_DIR)/sundance_scd.,gds odb def v)
 HANDOFF_ALL  := $(HANDOFF_COPY) $(HANDOFF_LEF) $(HANDOFF_DIR)/sundance_scd_lvs.v \
-                $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS:.lib=.sdc) $(HANDOFF_SCAN)
+                $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS:.lib=.sdc)
 
 .PHONY: handoff handoff-commit
 
@@ -72,15 +71,6 @@ $(HANDOFF_DIR)/$(call view_name,$(1),$(2),$(3)).lib $(HANDOFF_DIR)/$(call view_n
 endef
 $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(eval $(call view_rule,$(grade),$(mode),$(corner))))))
-
-# ---------------------------------------------------------------------
-# Timing window of scan_en, one session a corner
-# ---------------------------------------------------------------------
-$(HANDOFF_SCAN): $(HANDOFF_DIR)/scan_en_window_%.txt: \
-    $(STAMPS)/handoff.sha $(HANDOFF_DIR)/sundance_scd_%.spef
-	@mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* \
-	  $(call run_layout,flow/scan_en_window.tcl,$(HANDOFF_DIR)/logs/scan_en_window_$*.log)
 
 # ---------------------------------------------------------------------
 # Checksums of the whole set

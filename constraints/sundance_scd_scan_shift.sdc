@@ -9,9 +9,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Scan enable is held high in shift mode, so every flop takes its scan
-# input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed like every other input, under the port budget below,
+# so both of its edges are checked at the SE pins of the scan flops and
+# at the test enables of the clock gates, and the views carry its setup
+# and hold. It carries no case value, so the functional paths are timed
+# at the shift period as well.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -1340,6 +1340,20 @@ of the layout tool then sizes and buffers what is left. Port cells,
 which are kept from resizing, and cells without a twin stay LVT, and
 no swap takes the SLVT share over the 28% bar.
 
+At SS the kit's SLVT cells leak about six times as much as their LVT
+twins and LVT cells about ten times their own TT figure, so the
+leakage sets the idle share there. The repairs before routing leave
+many SLVT cells on paths that later repairs made fast. On the routed
+layout, with its own extraction, every SLVT cell outside the clock
+network whose worst setup slack at SS stands 60, then 30, then 15 ps
+over a 20 ps floor takes its LVT twin, which has the same footprint and
+pins, so no wire moves. Each path that then ends under the floor gets
+the SLVT cells of that round back. The routed repair that follows
+judges the result like any other edit. The clock tree keeps its SLVT
+buffers, since an LVT tree moves the register arrivals: a trial with
+LVT tree buffers alone grew the spread at SS to 43.1 ps and the SRAM
+launch delay to 80 buffers.
+
 T5 placed 7.8% of its cells in SLVT, and its routed layout has 12.0%
 (of 93,790 cells), where release 1.3 had 3.66%. Each percent of about
 88,000 cells moved to SLVT adds 880 x (14.9 - 1.5) nW = 11.8 uW of

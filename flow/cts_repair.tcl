@@ -42,8 +42,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Shift mode
-# With scan_en high the port budgets and case values differ, so hold is
-# repaired once more under the shift constraints. The functional ones
+# The port budgets differ and scan_en is timed, so hold is repaired
+# once more under the shift constraints. The functional ones
 # are read back before anything else is judged.
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]

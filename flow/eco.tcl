@@ -1,5 +1,5 @@
 # =====================================================================
-# eco.tcl : repair of what routing left, then incremental reroute
+# eco.tcl : LVT twins where timing allows, repair of what routing left, then incremental reroute
 # =====================================================================
 
 source flow/settings.tcl
@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 # mode, and the capacitance limits in both, all as constrained. Slew is
 # held under eco_max_slew in both. The extra SRAM hold margin of the
 # earlier repairs covered estimated wires, so it is not asked for here.
-# scan_en is held by case analysis in both modes, so its limits are read
-# with the case lifted.
+# scan_en is held by case analysis in the functional mode, so its limits
+# are read with the case lifted; the shift mode times it.
 proc read_mode {mode} {
   read_sdc [dict get $::mode_sdc $mode]
   set_propagated_clock [all_clocks]
@@ -58,7 +58,7 @@ proc check_routed {label} {
     set hold  [sta::worst_slack -min]
     if {$mode eq "func" && $setup < $::eco_setup_floor} { lappend misses "setup $mode [format %.1f $setup] ps" }
     if {$hold < $::eco_hold_floor} { lappend misses "hold $mode [format %.1f $hold] ps" }
-    unset_case_analysis [get_ports scan_en]
+    if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
     set over [limit_drivers]
     if {$over ne ""} { lappend misses "limits $mode [llength $over] drivers" }
     lappend drivers {*}$over
@@ -133,6 +133,22 @@ proc stronger {inst} {
   return $best
 }
 
+# ---------------------------------------------------------------------
+# LVT twins for the SLVT cells that the routed timing spares
+# ---------------------------------------------------------------------
+# The twins keep the footprint, pins and wires, so nothing is rerouted,
+# and the checks below judge the result like any other edit.
+source flow/vt_recover.tcl
+extract_parasitics -ext_model_file $rules
+write_spef $layout/11_eco.spef
+read_mode func
+read_spef -corner ss $layout/11_eco.spef
+read_spef -corner ff $layout/11_eco.spef
+recover_leakage $vt_recover_floor $vt_recover_margins
+
+# ---------------------------------------------------------------------
+# Repair rounds
+# ---------------------------------------------------------------------
 # Hand edits come from ECO_SCRIPT, if one is named, and are made in the
 # first round.
 set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]

@@ -333,6 +333,15 @@ set eco_max_slew      256
 # in Run 09; 10 ps covers that offset with some to spare.
 set eco_setup_floor   10
 
+# SLVT cells whose worst setup slack at SS, on the layout's own
+# extraction, stands over this floor by a round's margin take their LVT
+# twin on the routed layout (flow/vt_recover.tcl). The floor stands
+# 10 ps over eco_setup_floor, so that no path that a swap slows becomes
+# the worst. The margins fall round by round, so that the cells with
+# the most slack go first and fewer shared paths need cells back.
+set vt_recover_floor   20
+set vt_recover_margins {60 30 15}
+
 # Plain fillers only: the decap cells carry M1 shapes that can break
 # spacing to wires once the design is routed.
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

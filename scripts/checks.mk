@@ -89,13 +89,18 @@ $(LOAD_ACTIVITY): $(CHECK_NETLIST) $(ACTIVITY_BENCH) tests/load_dump.sv
 	  $(if $(filter-out tests/cases,$(ACTIVITY_CASES)),--plusarg cases=$(ACTIVITY_CASES)) \
 	  --plusarg period_ns=$(CLOCK_PERIOD_NS) --dump $@ --expect "BENCH PASS"
 
-# Standard-cell power limit at full load, none at the 1350 grade
+# Standard-cell power limit at full load, at TT, none at the 1350 grade
 LOAD_POWER_MW   := $(if $(filter 1350,$(GRADE)),,25)
+# The idle share is judged at each corner, with the same activity and
+# the layout's extraction, in six sessions of about 2 GB side by side
+IDLE_CORNERS    ?= SS TT FF
+IDLE_JOBS       ?= 6
 
 check-idle-power: $(IDLE_ACTIVITY) $(LOAD_ACTIVITY)
 	python3 scripts/check_idle_power.py $(CHECK_DEF) --idle $(IDLE_ACTIVITY) --load $(LOAD_ACTIVITY) \
-	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(GRADE_SDC) \
-	  $(if $(LOAD_POWER_MW),--load-maximum-mw $(LOAD_POWER_MW)) --work $(CHECKS_DIR)/idle_power
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(GRADE_SDC) $(addprefix --corner ,$(IDLE_CORNERS)) \
+	  $(if $(LOAD_POWER_MW),--load-maximum-mw $(LOAD_POWER_MW) --load-corner TT) --jobs $(IDLE_JOBS) \
+	  --work $(CHECKS_DIR)/idle_power
 
 # ---------------------------------------------------------------------
 # Slew at the SRAM inputs and output ports

@@ -87,14 +87,18 @@ def test_gated_idle_passes(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "PASS  idle power" in result.stdout
     assert "wires estimated from placement" in result.stdout
-    assert "NOTE  load power" in result.stdout and "not judged (no limit given)" in result.stdout
+    for corner in ("SS", "TT", "FF"):
+        assert re.search(rf"^PASS  idle power     {corner}: \d+\.\d\d % of full load", result.stdout, re.M), result.stdout
+        assert f"NOTE  load power     {corner}: " in result.stdout, result.stdout
+    assert "not judged (no limit at this corner)" in result.stdout
 
 
 def test_open_gate_when_idle_fails(tmp_path):
     load = write_vcd(tmp_path / "load.vcd", "tb/dut", enabled=True)
     result = run_check(tmp_path, load, load)
     assert result.returncode == 1
-    assert "FAIL  idle power     100.00 % of full load" in result.stdout
+    for corner in ("SS", "TT", "FF"):
+        assert f"FAIL  idle power     {corner}: 100.00 % of full load" in result.stdout, result.stdout
 
 
 def test_wrong_scope_fails(tmp_path):
@@ -120,10 +124,11 @@ def activities(tmp_path):
             write_vcd(tmp_path / "load.vcd", "tb/dut", enabled=True))
 
 
-def split(stdout):
-    """Figures of the split line by name, in mW."""
-    line = next(line for line in stdout.splitlines() if line.startswith("load split"))
-    return {name: float(value) for name, value in re.findall(r"(\w[\w ]*?) (\d[\d.]*(?:e-\d+)?)", line[10:])}
+def split(stdout, corner="TT"):
+    """Figures of one corner's split line by name, in mW."""
+    head = f"load split {corner} "
+    line = next(line for line in stdout.splitlines() if line.startswith(head))
+    return {name: float(value) for name, value in re.findall(r"(\w[\w ]*?) (\d[\d.]*(?:e-\d+)?)", line[len(head):])}
 
 
 def rvt_layout(tmp_path):
@@ -136,7 +141,7 @@ def rvt_layout(tmp_path):
 def test_load_under_limit_passes(tmp_path):
     result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "25", layout=CASES / "power_vt.def")
     assert result.returncode == 0, result.stdout
-    assert re.search(r"^PASS  load power     0\.0\d\d mW standard cells at full load \(at most 25 mW\)$",
+    assert re.search(r"^PASS  load power     TT: 0\.0\d\d mW standard cells at full load \(at most 25 mW\)$",
                      result.stdout, re.M), result.stdout
     figures = split(result.stdout)
     assert figures["leakage LVT"] > 0.0 and figures["leakage SLVT"] > 0.0, result.stdout
@@ -148,7 +153,7 @@ def test_load_over_limit_fails(tmp_path):
     result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "0.02", layout=CASES / "power_vt.def")
     assert result.returncode == 1
     assert "PASS  idle power" in result.stdout
-    assert re.search(r"^FAIL  load power     0\.0\d\d mW standard cells at full load \(at most 0\.02 mW\)$",
+    assert re.search(r"^FAIL  load power     TT: 0\.0\d\d mW standard cells at full load \(at most 0\.02 mW\)$",
                      result.stdout, re.M), result.stdout
 
 
@@ -157,7 +162,7 @@ def test_other_flavor_has_own_leakage(tmp_path):
     lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
     libraries = cell_library.cell_libraries(platform, vts=("LVT", "SLVT", "RVT"), corner="TT")
     options = [word for path in lefs for word in ("--lef", path)]
-    options += [word for path in libraries for word in ("--liberty", path)]
+    options += [word for path in libraries for word in ("--liberty", path)] + ["--corner", "TT"]
     result = run_check(tmp_path, *activities(tmp_path), *options, layout=rvt_layout(tmp_path))
     assert result.returncode == 0, result.stdout
     figures = split(result.stdout)
@@ -168,9 +173,9 @@ def test_cell_without_model_fails(tmp_path):
     platform = cell_library.PLATFORM
     lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
     options = [word for path in lefs for word in ("--lef", path)]
-    result = run_check(tmp_path, *activities(tmp_path), *options, layout=rvt_layout(tmp_path))
+    result = run_check(tmp_path, *activities(tmp_path), *options, "--corner", "TT", layout=rvt_layout(tmp_path))
     assert result.returncode == 1
-    assert "FAIL  load power     no Liberty model for buf_0 (BUFx2_ASAP7_75t_R) and 0 other cells" in result.stdout
+    assert "FAIL  load power     TT: no Liberty model for buf_0 (BUFx2_ASAP7_75t_R) and 0 other cells" in result.stdout
 
 
 def filtered_openroad(tmp_path, edit):
@@ -193,7 +198,7 @@ def test_missing_instance_report_fails(tmp_path):
     result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "25", "--openroad", wrapper,
                        layout=CASES / "power_vt.def")
     assert result.returncode == 1
-    assert "FAIL  load power     no instance power report" in result.stdout
+    assert "FAIL  load power     SS: no instance power report" in result.stdout
     assert "PASS  load power" not in result.stdout
 
 
@@ -204,5 +209,47 @@ def test_leakage_mismatch_fails(tmp_path):
     result = run_check(tmp_path, *activities(tmp_path), "--load-maximum-mw", "25",
                        "--openroad", filtered_openroad(tmp_path, edit), layout=CASES / "power_vt.def")
     assert result.returncode == 1
-    assert "FAIL  load power     leakage by instance and by group are more than 1 % apart" in result.stdout
+    assert "FAIL  load power     SS: leakage by instance and by group are more than 1 % apart" in result.stdout
     assert "PASS  load power" not in result.stdout
+
+
+# ---------------------------------------------------------------------
+# Each corner judged alone
+# ---------------------------------------------------------------------
+def shares(stdout):
+    return {corner: float(value) for corner, value in
+            re.findall(r"^(?:PASS|FAIL)  idle power     (\w+): (\d+\.\d\d) % of full load", stdout, re.M)}
+
+
+def test_one_corner_over_fails(tmp_path):
+    # Leakage weighs more at the slow corner, so its idle share is the
+    # largest. A limit between it and the others fails that corner alone.
+    idle, load = activities(tmp_path)
+    first = run_check(tmp_path, idle, load, layout=CASES / "power_vt.def")
+    assert first.returncode == 0, first.stdout
+    figures = shares(first.stdout)
+    assert sorted(figures) == ["FF", "SS", "TT"], first.stdout
+    worst = max(figures, key=figures.get)
+    others = [corner for corner in figures if corner != worst]
+    assert figures[worst] > max(figures[corner] for corner in others) + 0.02, first.stdout
+    limit = (figures[worst] + max(figures[corner] for corner in others)) / 2
+    result = run_check(tmp_path, idle, load, "--maximum", f"{limit:.3f}", layout=CASES / "power_vt.def")
+    assert result.returncode == 1, result.stdout
+    assert f"FAIL  idle power     {worst}: " in result.stdout, result.stdout
+    for corner in others:
+        assert f"PASS  idle power     {corner}: " in result.stdout, result.stdout
+    assert f"FAIL  idle power     worst corner {worst}" in result.stdout, result.stdout
+
+
+def test_corner_without_libraries_fails(tmp_path):
+    result = run_check(tmp_path, *activities(tmp_path), "--corner", "TT", "--corner", "XX")
+    assert result.returncode == 1
+    assert "FAIL  idle power     no standard-cell Liberty files for corner XX" in result.stdout
+
+
+def test_corner_without_parasitics_fails(tmp_path):
+    spef = tmp_path / "wires.spef"
+    spef.write_text("")
+    result = run_check(tmp_path, *activities(tmp_path), "--spef", f"SS={spef}", "--spef", f"TT={spef}")
+    assert result.returncode == 1
+    assert "FAIL  idle power     no parasitics for corner FF" in result.stdout
