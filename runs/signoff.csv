@@ -13,7 +13,7 @@ sundance_scd,period_ns,0.74
 sundance_scd,power_mw,117.486
 sundance_scd,setup_slack_ns,0.093824
 sundance_scd,synth_cells,79534
-sundance_scd,timed_endpoints,101124
+sundance_scd,timed_endpoints,124024
 sundance_scd,wire_length_um,1.18139e+06
 sundance_scd_1500,bench_cycles,49325
 sundance_scd_1500,bench_region_interval_cycles,128
