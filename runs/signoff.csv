@@ -29,5 +29,5 @@ sundance_scd_1500,period_ns,0.666
 sundance_scd_1500,power_mw,130.352
 sundance_scd_1500,setup_slack_ns,0.019824
 sundance_scd_1500,synth_cells,79534
-sundance_scd_1500,timed_endpoints,101124
+sundance_scd_1500,timed_endpoints,124024
 sundance_scd_1500,wire_length_um,1.18139e+06
