@@ -48,7 +48,8 @@ longer cases and the unit runners also run there.
      - Each clock gate's enable is ``advance`` and the group's registered
        busy flag, or the internal reset. Busy flags clear after the drain.
      - idle against workload standard-cell power on the routed layout
-       (8.0% at TT with extracted parasitics, Run 02 layout), and the
+       (8.0% at TT with extracted parasitics, Run 02 layout; at SS, TT
+       and FF from Run 13 on, 14.94% at SS and 1.35 GHz there), and the
        gated flop share (99.9% of flops behind a gate)
      - passed
    * - DR-3

@@ -40,33 +40,44 @@ Release 2.1 has the function, RTL, ports, outline, pin plan, macro
 places and LEF abstract of release 2.0 (the LEF is byte-identical to
 release 1.3's) and a new layout of the same netlist, with a smaller
 clock tree under the stage gates (Sundance-SCD Runs, Run 12). It was
-signed off at both grades from commit f1c6064. ``make handoff`` on that
-commit writes every view of both grades. Release 2.0 stays
-buildable from its commit, and either release drops into the same
-slot. The figures of release 2.1 and 2.0, from their whole sign-off
-runs and the own checks at each grade, are given in the following
-table; the rest of this document gives release 1.3's unless a section
-names another.
+signed off at both grades from commit f1c6064.
+
+Release 2.2 keeps release 2.1's placement, clock tree, pins and LEF.
+On the routed layout the SLVT cells that the routed timing can spare
+take their LVT twins, which hold the idle share under 15% at SS, and
+the scan shift views time ``scan_en`` (Sundance-SCD Runs, Run 13). It
+was signed off at both grades with the release bars on the layout of
+commit a1fdd11 and the records of commit 4b3bd98 (the commits between
+change records and documents only), and ``make handoff`` on either
+commit writes every view of both grades. Releases 2.1 and 2.0 stay buildable from their commits, and any
+of them drops into the same slot. The figures of releases 2.2 and 2.1,
+from their whole sign-off runs and the own checks at each grade, are
+given in the following table; the rest of this document gives release
+1.3's unless a section names another.
 
 =========================================  ===============  ===============  ===============
-Figure                                     2.1, 1.5 GHz     2.1, 1.35 GHz    2.0, 1.5 GHz
+Figure                                     2.2, 1.5 GHz     2.2, 1.35 GHz    2.1, 1.5 GHz
 =========================================  ===============  ===============  ===============
 Clock period, functional mode              666 ps           740 ps           666 ps
-Insertion delay, mean, SS                  322.8 ps         322.8 ps         321.7 ps
-Insertion delay, mean, TT                  258.0 ps         258.0 ps         255.6 ps
-Insertion delay, mean, FF                  221.2 ps         221.2 ps         218.0 ps
-Budget reference, SS, early/late           293.0/340.6 ps   293.0/340.6 ps   296.4/341.0 ps
-Budget reference, TT, early/late           234.0/270.6 ps   234.0/270.6 ps   234.2/271.0 ps
-Budget reference, FF, early/late           200.4/231.2 ps   200.4/231.2 ps   200.1/230.1 ps
-Register clock spread, SS                  36.7 ps          36.7 ps          49.4 ps
-Port register skew, worst                  20.6 ps          20.6 ps          17.7 ps
-Setup slack, SS                            +23.7 ps         +97.7 ps         +18.3 ps
-Hold slack, FF                             +8.5 ps          +8.5 ps          +5.7 ps
-Clock, sustained run, TT                   5.650 mW         5.085 mW         5.88 mW
-Standard cells, sustained run, TT          23.45 mW         21.12 mW         23.64 mW
-Standard cells, idle, share of full load   7.73%            7.83%            7.39%
-Total with the macro estimates, TT         130.44 mW        117.57 mW        130.55 mW
-Static IR drop, VDD and VSS                0.92%, 0.85%     0.83%, 0.76%     0.98%, 0.76%
+Insertion delay, mean, SS                  322.8 ps         322.8 ps         322.8 ps
+Insertion delay, mean, TT                  257.9 ps         257.9 ps         258.0 ps
+Insertion delay, mean, FF                  221.2 ps         221.2 ps         221.2 ps
+Budget reference, SS, early/late           293.0/340.6 ps   293.0/340.6 ps   293.0/340.6 ps
+Budget reference, TT, early/late           234.2/270.4 ps   234.2/270.4 ps   234.0/270.6 ps
+Budget reference, FF, early/late           200.3/231.3 ps   200.3/231.3 ps   200.4/231.2 ps
+Register clock spread, SS                  36.7 ps          36.7 ps          36.7 ps
+Port register skew, functional mode        14.3 ps          14.3 ps          20.6 ps
+Setup slack, SS                            +19.8 ps         +93.8 ps         +23.7 ps
+Hold slack, FF                             +8.5 ps          +8.5 ps          +8.5 ps
+Clock, sustained run, TT                   5.650 mW         5.085 mW         5.650 mW
+Standard cells, sustained run, TT          23.37 mW         21.05 mW         23.45 mW
+Standard cells, idle, share at SS          14.22%           14.94%           not judged
+Standard cells, idle, share at TT          7.59%            7.67%            7.73%
+Standard cells, idle, share at FF          7.22%            7.26%            not judged
+Standard cells, idle, SS                   2.925 mW         2.788 mW         not judged
+Standard-cell leakage, SS                  1.536 mW         1.536 mW         not judged
+Total with the macro estimates, TT         130.35 mW        117.49 mW        130.44 mW
+Static IR drop, VDD and VSS                0.92%, 0.85%     0.83%, 0.76%     0.92%, 0.85%
 =========================================  ===============  ===============  ===============
 
 The insertion delay is the mean clock arrival over the 22,737 register
@@ -114,8 +125,6 @@ File                                        Size          Content and origin
                                                           every tap and filler, for LVS above
 ``sundance_scd_{SS,TT,FF}.spef``            161 MB each   extracted parasitics, one a corner
 ``sundance_scd_{func,scan_shift}_*.sdc``    78-80 kB      constraints of each mode and corner as timed
-``scan_en_window_{SS,FF}.txt``              2 kB each     timing window of ``scan_en`` at SS and FF
-                                                          (section 8)
 ``sundance_scd.odb``                        504 MB        routed database
 ``sundance_scd.def``                        252 MB        routed database as DEF
 ``sundance_scd.sha256``                     2 kB          checksums of all of the above
@@ -126,11 +135,11 @@ so that the level above can use them without a build. ``make
 eco-handoff-commit`` copies them there after a release build, and the
 sign-off run of the ECO's configuration compares the committed files
 with the ones just built.
-The LEF, Liberty, SDC and ``scan_en`` window files start with a banner
-that names the script that wrote them. Reports of each mode and corner
-(clock latency and skew, worst slack, and the setup and hold slack of
-every port) are written to ``$(BUILD)/eco/handoff/reports/``, together with
-the constraints and the per-load table of each ``scan_en`` window.
+The LEF, Liberty and SDC files start with a banner that names the
+script that wrote them. Reports of each mode and corner (clock latency
+and skew, worst slack, and the setup and hold slack of every port) are
+written to ``$(BUILD)/eco/handoff/reports/``, together with the
+constraints.
 From release 2.1, ``make handoff`` writes them to
 ``$(BUILD)/handoff/reports/``, the clock latency report also names the
 budget reference register with its early and late arrival, and the port
@@ -170,9 +179,10 @@ reference arrival, and compares every port's setup and hold with the
 flat block's (section 12). The flat block's figures for this comparison
 are taken without the credit for the clock path that the reference
 register shares with the port's register, since a register of the level
-above shares none beyond ``clk``; the credit is given per view. ``scan_en`` is
-held by case analysis in both models, so it has no arcs, and in the
-functional model ``scan_out`` has none either. ``pix_tdata[63:58]``
+above shares none beyond ``clk``; the credit is given per view. From
+release 2.2 the scan shift model carries setup and hold arcs of
+``scan_en`` (section 8); the functional model holds it low by case
+analysis, so it has no arcs there, and ``scan_out`` has none either. ``pix_tdata[63:58]``
 have none in either model because the block never reads them. The
 clock-to-output of every output falls from SS through TT to FF. Each
 output has two rising clock-to-output tables, and the first entry
@@ -294,7 +304,7 @@ table.
 Mode        Period      Uncertainty (setup, hold)   ``scan_en``
 ==========  ==========  ==========================  ==========================
 func        740 ps      22 ps, 8 ps                 held low
-scan_shift  10 ns       22 ps, 8 ps                 held high
+scan_shift  10 ns       22 ps, 8 ps                 timed (from release 2.2)
 ==========  ==========  ==========================  ==========================
 
 The clock is distributed by designed upper levels and a tree below
@@ -452,44 +462,37 @@ inputs and enables are tied low. The scan flops have only an inverted
 output, so each flop inverts the shifted value. In the RTL ``scan_out``
 is tied low.
 
-``scan_en`` is held by case analysis in both modes (low in func, high
-in shift), so neither SDC times it. Its timing window is reported by
-``make handoff`` instead, in ``scan_en_window_SS.txt`` and
-``scan_en_window_FF.txt`` beside the views (``flow/scan_en_window.tcl``),
-from the routed database and the hand-off parasitics of that corner.
-Each report times ``scan_en`` alone against the clock of the functional
-SDC, propagated through the routed tree. The clock port has no driver,
-so the clock edge is at 0 at the port, and ``scan_en`` is driven by the
-``BUFx4_ASAP7_75t_L`` of the constraints with no input delay. Case
-analysis, derates, clock uncertainty and port budgets are left out.
-Every ``SE`` pin of the 22,737 scan flops and 163 clock gates is timed
-for both edges of ``scan_en``, with setup against the early clock
-arrival at the load and hold against the late one. The report stops
-with an error when a net of the ``scan_en`` tree has no parasitics. The
-16 ``scan_out`` ports, which ``scan_en`` reaches through the output
-gates, are listed but left out of the window, as are the enables of the
-40 spare flops, which are tied low, and no report is written
-at TT. The figures of both reports are given in the following table, in
-ns from the clock edge at the port.
+``scan_en`` is held low by case analysis in the functional mode. From
+release 2.2 the scan shift constraints time it like every other input,
+with the shift port budget (input delay 0 to 3 ns against the budget
+reference, driven by ``BUFx4_ASAP7_75t_L``), the mode's derates and
+its clock uncertainty. Both of its edges are timed at the ``SE`` pins
+of the 22,737 scan flops and the test enables of the 163 clock gates,
+and through the output gates to the 16 ``scan_out`` ports. The scan
+shift models of both grades (they are the same) carry its setup and
+hold against ``clk``, which the level above times like any input. The
+first entry of each table (smallest slews of ``clk`` and ``scan_en``)
+is given in the following table, in ps from the clock edge at the
+``clk`` pin, with the flat block's slack under the shift budget from
+the views' port reports (release 2.2, commit a1fdd11).
 
-======  ==============  ================  ==============================
-Corner  Latest arrival  Earliest arrival  ``scan_en`` stable
-======  ==============  ================  ==============================
-SS      0.768 ns        0.426 ns          from 0.524 to 0.165 ns before
-FF      0.431 ns        0.232 ns          from 0.269 to 0.053 ns before
-======  ==============  ================  ==============================
+======  ===========================  ===========================  ====================
+Corner  Setup, rise / fall           Hold, rise / fall            Flat slack, setup /
+                                                                  hold
+======  ===========================  ===========================  ====================
+SS      496.1 / 508.7 ps             -42.6 / -49.3 ps             +3,172.9 / +321.9 ps
+TT      325.3 / 342.7 ps             -6.4 / -14.5 ps              +3,400.5 / +228.7 ps
+FF      228.4 / 245.6 ps             +17.8 / +9.8 ps              +3,531.0 / +171.7 ps
+======  ===========================  ===========================  ====================
 
-The latest arrival is at a scan flop and the earliest at a clock gate.
-Both ends of the window lie before the clock edge at the port, because
-the loads take their clock 0.16 to 0.39 ns after it at SS. A change of
-``scan_en`` must fall outside the window. At SS it is taken at an edge
-when it comes 0.524 ns or more before that edge, and only at the next
-edge when it comes less than 0.165 ns before it or later. The level
-above adds its own delays to ``clk`` and ``scan_en`` and the margins
-that the report leaves out. The 10 ns shift period leaves ample room
-for this. At the 740 ps functional period the window at SS leaves
-0.381 ns for the change before those margins, and no mode of the
-constraints times such a switch.
+A change of ``scan_en`` is taken at an edge of ``clk`` when it reaches
+the pin at least the setup before that edge, and only at the next edge
+when it comes less than the hold after it. The closest hold ends are
+the test enables of the ring lane gates, whose clock comes late
+through the SRAM launch delay. The 10 ns shift period leaves ample
+room. At the 740 ps functional period the setup at SS and the hold at
+FF leave about 0.21 ns for the change, and no mode of the constraints
+times a switch at that period.
 
 9. Port timing
 ==============
@@ -627,6 +630,18 @@ With every clock gate closed, the root, the center driver, the taps,
 the nets down to the gates and the gates' clock pins still switch,
 which the SoC's standby budget counts.
 
+From release 2.2 the idle check runs at SS, TT and FF, each corner
+with its own cell libraries, the SRAMs' typical view, the same idle
+and sustained activity and the layout's extraction, and fails where a
+corner is over 15%; ``make signoff`` runs it at both grades. Its
+figures for release 2.2 are in section 1. At SS the standard cells
+leak 1.536 mW, of which 0.297 mW in the 2,603 SLVT cells, and the
+leakage is more than half of the idle power (2.788 mW at 1.35 GHz,
+2.925 mW at 1.5 GHz), while at TT it is 0.175 mW. The clock gates
+cannot remove the leakage, so the SoC's standby budget at SS counts
+about 1.5 mW of it for this block, besides the clock. The share at SS
+is 14.94% at 1.35 GHz, 0.06 points under the limit.
+
 The static IR drop uses the same power, estimates included, at the
 0.7 V TT supply, with every M9 strap of each net taken as a feed
 point. It is given in the following table against the limit of 2.5%
@@ -723,25 +738,30 @@ of ``scan_en`` at all 22,737 scan flops and 163 clock gates were traced
 in the hand-off netlist, and the supply stacks on the SRAM bars were
 counted in the hand-off DEF.
 
-For release 2.1, ``make check-models`` ran at both grades in the whole
-sign-off run (Sundance-SCD Runs, Run 12). It times each of the twelve
+For release 2.2, ``make check-models`` ran at both grades in the whole
+sign-off run (Sundance-SCD Runs, Run 13). It times each of the twelve
 models as the one instance of a top and compares every port's setup and
 hold with the flat block's, without the reconvergence credit that the
-top cannot have. The worst difference of each view and the largest
-credit that the flat budgets take are given in the following table.
+top cannot have; ``scan_en`` is compared in the three shift views. The
+worst difference of each view and the largest credit that the flat
+budgets take are given in the following table.
 
 =================  ===================================  ======================================
 View               Worst difference, port               Largest credit, setup and hold
 =================  ===================================  ======================================
-func SS            -0.7 ps, ``res_tdata[62]`` setup     26.6 ps, 26.6 ps at ``pix_tready``
-func TT            -0.6 ps, ``res_tdata[45]`` setup     22.0 ps, 21.9 ps at ``pix_tready``
-func FF            -0.5 ps, ``res_tdata[51]`` setup     9.9 ps, 9.9 ps
-scan_shift SS      -0.9 ps, ``scan_out[5]`` setup       46.8 ps, 46.8 ps at ``scan_out[6]``
-scan_shift TT      -0.9 ps, ``scan_out[7]`` setup       22.0 ps, 22.0 ps
-scan_shift FF      -0.6 ps, ``scan_out[8]`` setup       17.9 ps, 17.9 ps at ``scan_out[4]``
+func SS            -0.7 ps, ``res_tdata[62]`` setup     26.7 ps, 26.7 ps at ``pix_tready``
+func TT            -0.6 ps, ``res_tdata[19]`` setup     22.0 ps, 22.0 ps at ``pix_tready``
+func FF            -0.5 ps, ``res_tdata[53]`` setup     19.2 ps, 19.2 ps at ``pix_tready``
+scan_shift SS      -1.4 ps, ``scan_out[13]`` setup      26.7 ps at ``pix_tready``, 36.5 ps
+                                                        at ``scan_out[6]``
+scan_shift TT      -0.8 ps, ``scan_out[8]`` setup       22.0 ps, 22.0 ps at ``pix_tready``
+scan_shift FF      -0.7 ps, ``scan_out[8]`` setup       19.2 ps at ``pix_tready``, 19.2 ps
+                                                        at ``scan_out[11]``
 =================  ===================================  ======================================
 
-The same worst differences came out at the 1.35 GHz grade, whose models have the same arcs (``make check-models GRADE=1350``). A negative difference means that the
+The same worst differences came out at the 1.35 GHz grade, whose
+models have the same arcs (``make check-models GRADE=1350``), with the
+func SS worst at ``res_tdata[11]``. A negative difference means that the
 top reads less slack than the flat block, which is the safe side.
 
 The check failed, as it must, on a model of the SS functional view
@@ -754,8 +774,7 @@ LVS of ``sundance_scd_lvs.v`` against the GDS was not run at this
 level. The scan shift model has not been used by a scan flow above.
 The LEF was not compared again with the layout tool's own abstract of
 this database, and no second build of the release commit was compared
-with this one. The ``scan_en`` window has no TT report, and it carries
-no derates or clock uncertainty. The slack and arrival figures that
+with this one. The slack and arrival figures that
 come from the hand-off reports rest on the layout's own extraction and
 not on that of the sign-off command, so they can differ from the
 sign-off figures by a few picoseconds.
