@@ -26,12 +26,15 @@ whole sign-off run of the same commit with the ECO's configuration
 (Sundance-SCD Runs, Run 10). That run built the base, the ECO layout and
 the hand-off from a clean checkout in one build folder, so the routed
 DEF, LEF and Liberty models that it checks are those of the hand-off.
+Release 1.3 was judged with the idle share at TT alone and was not
+measured at SS, so it is not shown to meet the idle target there.
 
 Release 2.0 is built from one layout for two grades, 1.5 GHz and
 1.35 GHz, in the outline, pin plan and macro placement of release 1.3,
 with engineering change A in the RTL (Sundance-SCD Specification,
 sections 13 and 14). It was signed off at both grades from commit
-3465610 (Sundance-SCD Runs, Run 11). Its views carry the grade in their
+3465610 (Sundance-SCD Runs, Run 11), with the idle share judged at TT
+alone; it was not measured at SS. Its views carry the grade in their
 names: the 1.5 GHz grade's timing models and constraints are
 ``sundance_scd_1500_MODE_CORNER.lib`` and ``.sdc``, and those of the
 1.35 GHz grade keep the names of the earlier releases.
@@ -40,17 +43,24 @@ Release 2.1 has the function, RTL, ports, outline, pin plan, macro
 places and LEF abstract of release 2.0 (the LEF is byte-identical to
 release 1.3's) and a new layout of the same netlist, with a smaller
 clock tree under the stage gates (Sundance-SCD Runs, Run 12). It was
-signed off at both grades from commit f1c6064.
+signed off at both grades from commit f1c6064, with the idle share
+judged at TT alone; at SS it is 15.95% at 1.35 GHz, over the 15%
+target (Sundance-SCD Runs, Run 13).
 
 Release 2.2 keeps release 2.1's placement, clock tree, pins and LEF.
 On the routed layout the SLVT cells that the routed timing can spare
 take their LVT twins, which hold the idle share under 15% at SS, and
-the scan shift views time ``scan_en`` (Sundance-SCD Runs, Run 13). It
-was signed off at both grades with the release bars on the layout of
-commit a1fdd11 and the records of commit 4b3bd98 (the commits between
-change records and documents only), and ``make handoff`` on either
-commit writes every view of both grades. Releases 2.1 and 2.0 stay buildable from their commits, and any
-of them drops into the same slot. The figures of releases 2.2 and 2.1,
+the scan shift views time ``scan_en`` (Sundance-SCD Runs, Run 13). Every
+check of both grades passed with the release bars on the layout of
+commit a1fdd11, in two runs of the sign-off command on one build; one
+whole sign-off run of one unchanged checkout has not yet passed, so it
+is not yet signed off. ``make handoff`` on commit 20beceb writes every
+view of both grades. Releases 2.1 and 2.0 stay
+buildable from their commits and have the same abstract and pins, but
+they were judged with the idle share at TT alone: release 2.1 misses
+the idle target at SS (15.95% at 1.35 GHz) and release 2.0 was not
+measured there. Release 2.2 is the release that meets every target,
+the idle share at SS included, and the one to take for the slot. The figures of releases 2.2 and 2.1,
 from their whole sign-off runs and the own checks at each grade, are
 given in the following table; the rest of this document gives release
 1.3's unless a section names another.
@@ -91,10 +101,13 @@ clock-report``.
 The macro estimates of the 1.5 GHz grade are those of the 1.35 GHz
 grade scaled by 1.5/1.35 and rounded up: 4.45 mW for each
 ``fakeram7_256x256``, 2.23 mW for each ``fakeram_256x128`` and 1.12 mW
-for the ``fakeram7_128x64``. A new SoC at 1.35 GHz takes release 2.1
+for the ``fakeram7_128x64``. A new SoC at 1.35 GHz takes release 2.2
 with the 1.35 GHz grade's views, and an SoC at 1.5 GHz takes it with the
 ``sundance_scd_1500`` views. An SoC that has already integrated release
-2.0 or 1.3 can keep it, since the abstract and pins are the same.
+2.1, 2.0 or 1.3 can take release 2.2 into the same slot, since the
+abstract and pins are the same. Keeping the earlier release leaves the
+idle target at SS missed (release 2.1, 15.95% at 1.35 GHz) or not shown
+(releases 2.0 and 1.3, judged at TT alone).
 
 2. Views
 ========
@@ -623,7 +636,8 @@ Liberty, without the per-macro estimates. These come from the
 project's own idle check (``make check-idle-power``), which ``make
 signoff`` ran on the release layout after the sign-off command, at TT
 on the layout's own extraction. It passed against its limit of 15% of
-the sustained run. Its own analysis of the sustained run divides the
+the sustained run at TT, the one corner judged then; release 1.3 was
+not measured at SS. Its own analysis of the sustained run divides the
 standard cells into 5.10 mW of clock, 11.63 mW sequential and 3.88 mW
 combinational power, and gives the macros 23.23 mW by their Liberty.
 With every clock gate closed, the root, the center driver, the taps,
@@ -718,9 +732,10 @@ them at this commit.
 12. Checks and open points
 ==========================
 
-The whole sign-off run of the release commit passed every check that
+For release 1.3, the whole sign-off run of its commit passed every check that
 applies to the block with the ECO's configuration, the frozen
-comparison with the base included (Sundance-SCD Runs, Run 10). The following was run
+comparison with the base included (Sundance-SCD Runs, Run 10); its
+idle share was judged at TT alone. The following was run
 on the views of the release layout. The LEF carries 76 VDD and 77 VSS
 straps on M9 and 90 VDD and 87 VSS shapes on M8 in its supply pins, as
 the abstract step also reports. The abstract step stops with an error when a supply net

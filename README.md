@@ -8,10 +8,10 @@ previous frame over -32..31 by -8..8, and the region's HEVC intra cost)
 and one strip record (intra and inter sums, refresh flag, budget offset).
 It is one flat ASAP7 block with 20 SRAM macros: 17 ring banks holding
 289 decimated rows of both frames, two line-store macros and one
-half-sum macro. Release 2.2 closes one layout at 1.5 GHz and signs it
-off as a 1.5 GHz and a 1.35 GHz grade, with its idle power held under
-15% of full load at SS, TT and FF and `scan_en` timed in the scan shift
-mode; release 1.3 is the signed-off 1.35 GHz block.
+half-sum macro. Release 2.2 closes one layout at 1.5 GHz and judges it
+as a 1.5 GHz and a 1.35 GHz grade, with its idle power held under 15%
+of full load at SS, TT and FF and `scan_en` timed in the scan shift
+mode.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -21,58 +21,46 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 2.2 (layout of commit a1fdd11, records of commit
-4b3bd98, Run 13) is signed off at both grades with the release bars.**
-Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-counts. Release 2.2 keeps the function, RTL, outline, pin plan, macro
-places, placement, clock tree and LEF abstract of release 2.1. The idle
-share is now judged at SS, TT and FF; at SS release 2.1's layout was
-over the limit (15.95% at 1.35 GHz), because an SLVT cell leaks about
-six times as much as its LVT twin there. The routed repair stage now
-gives the SLVT cells that the routed timing can spare their LVT twins
-(7,758 SLVT cells down to 2,603), and the scan shift constraints time
-`scan_en`, so that the hand-off views carry its setup and hold
+**Status: release 2.2 (commit 20beceb, layout of commit a1fdd11, Run
+13) is not yet signed off: no one `make signoff` run of one unchanged
+checkout has given SIGNOFF PASS at both grades.** Sign-off is the
+machine's `signoff` command, and only its SIGNOFF PASS counts. Release
+2.2 keeps the function, RTL, outline, pin plan, macro places,
+placement, clock tree and LEF abstract of release 2.1. The idle share
+is now judged at SS, TT and FF; at SS release 2.1's layout was over the
+limit (15.95% at 1.35 GHz), because an SLVT cell leaks about six times
+as much as its LVT twin there. The routed repair stage now gives the
+SLVT cells that the routed timing can spare their LVT twins (7,758 SLVT
+cells down to 2,603), and the scan shift constraints time `scan_en`, so
+that the hand-off views carry its setup and hold
 ([runs/13](runs/13_idle_corners.rst)).
 
-- One `make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --release"` run from
-  a clean checkout of commit 654b255, with an empty build folder, ran
-  154 minutes and ended `1500: signoff 1, checks 0; 1350: signoff 0,
-  checks 0`. Every own check passed at both grades, and the floorplan
-  checks passed. The 1.35 GHz grade gave `SIGNOFF PASS sundance_scd: 31
-  passed; not applicable: frozen, antenna, levels`. The 1.5 GHz grade
-  gave `SIGNOFF FAIL sundance_scd_1500 (not signed off): 29 passed;
-  failed: record; not applicable: frozen, antenna, levels, faults`: its
-  timed endpoints rose from 101,124 to 124,024 with `scan_en` timed,
-  and that record had not been renewed.
-- The records came from runs of single checks with `--record` on the
-  same layout (placement, routing, power, slack and exceptions in
-  commit 654b255; the constrained check, for the timed endpoints, in
-  commits 62f5352 and 4b3bd98). The checkout of the whole run was moved
-  forward to commit 62f5352, which changes only the records and the
-  tool notes, before the 1.35 GHz run reached its record check.
-- The 1.5 GHz release bars then ran again on the same build at commit
-  4b3bd98, with an output folder of their own, and gave `SIGNOFF PASS sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels, faults`.
+- Every check of both configurations and every own check passed on the
+  layout of commit a1fdd11 with the release bars, but in two runs of
+  the command on one build, one of them with its checkout moved forward
+  while it ran (Run 13, section 6). One whole `make signoff
+  THREADS=8 SIGNOFF_FLAGS="-j 14 --release"` run from a clean checkout
+  of commit 20beceb, with an empty build folder, is the sign-off that
+  this release waits for.
 - The layout keeps release 2.1's core, die, macros and every pin, and
   its LEF abstract equals release 2.1's, 2.0's and 1.3's byte for byte.
   The pending list [signoff/pending](signoff/pending) is empty.
 - The idle share at SS is 14.94% at 1.35 GHz, 0.06 points under the
   limit; the 1.5 GHz grade has 14.22%.
 
-Release 2.1 (commit f1c6064, [runs/12](runs/12_clock_tree.rst)) stays
-signed off at both grades by its whole sign-off run and buildable from
-its commit; its release bars were not run, and its idle share at SS
-was 15.95% at 1.35 GHz, over the 15% limit, by the check of Run 13.
-
-Release 2.0 (commit 3465610, [runs/11](runs/11_grade_1500.rst)) stays
-signed off at both grades and buildable from its commit; its release
-bars passed.
-
-Release 1.3 (commit 2f7c2d8) stays signed off: one `make signoff` run
-gave SIGNOFF PASS for its base and its ECO layout
-([runs/09](runs/09_spares.rst), [runs/10](runs/10_eco_a.rst)), and the
-release bars passed on both. Its metal-change scripts and patches stand
-in [eco/](eco/README.rst) as they were at that commit, where they run;
-neither make nor CI runs them here.
+Releases before 2.2 were judged with the idle share at TT alone.
+Release 2.1 (commit f1c6064, [runs/12](runs/12_clock_tree.rst)) was
+signed off at both grades by its whole sign-off run and stays buildable
+from its commit, but it misses the idle target at SS: 15.95% at
+1.35 GHz by the check of Run 13. Releases 2.0 (commit 3465610,
+[runs/11](runs/11_grade_1500.rst)) and 1.3 (commit 2f7c2d8,
+[runs/09](runs/09_spares.rst), [runs/10](runs/10_eco_a.rst)) were
+signed off in the same way and stay buildable, and were not measured at
+SS, so they are not shown to meet that target. Release 2.2 is the
+release that meets every target of the requirements, the idle share at
+SS included, and the one for the slot. The metal-change scripts and
+patches of release 1.3 stand in [eco/](eco/README.rst) as they were at
+commit 2f7c2d8, where they run; neither make nor CI runs them here.
 
 ## Targets and results
 
@@ -105,7 +93,7 @@ f1c6064 (Run 12).
 | Clock power, TT, sustained run | release 2.1 target: at most 5.65 mW at 1.5 GHz | 5.650 mW | 5.085 mW | 5.650 mW | own check |
 | Standard-cell power, TT, sustained run | at most 25 mW at 1.5 GHz | 23.37 mW | 21.05 mW | 23.45 mW | own check |
 | The same, sign-off power check | - | 23.52 mW (130.35 mW with the macros' estimates) | 21.18 mW (117.49 mW) | 23.61 mW (130.44 mW) | sign-off |
-| Idle power, share of full load | at most 15% at SS, TT and FF | SS 14.22%, TT 7.59%, FF 7.22% | SS 14.94%, TT 7.67%, FF 7.26% | TT 7.73% (SS and FF not judged) | own check |
+| Idle power, share of full load | at most 15% at SS, TT and FF | SS 14.22%, TT 7.59%, FF 7.22% | SS 14.94%, TT 7.67%, FF 7.26% | TT 7.73%; SS 15.95% at 1.35 GHz, over the limit (measured in Run 13) | own check |
 | Idle power at SS | - | 2.925 mW (leakage 1.536 mW) | 2.788 mW | not measured | own check |
 | Gated flops | at least 90% | 99.75% | the same | 99.75% | own check |
 | Static IR drop | 2.5% per rail | VDD 0.92%, VSS 0.85% | VDD 0.83%, VSS 0.76% | VDD 0.92%, VSS 0.85% | sign-off |
@@ -146,12 +134,14 @@ takes the idle share at SS under 15%; `scan_en` timed in the scan shift
 mode at every corner, with its setup and hold arcs in the hand-off
 views and compared by the model check; the `scan_en` window report
 that stood in for this removed; the metal-change scripts of release 1.3
-back in the tree outside the build and CI; the whole sign-off run of
-both configurations with the release bars and every own check; CI, 17
-of 17 steps on a clean checkout of commit 654b255 in 24.7 minutes
-beside the sign-off run.
+back in the tree outside the build and CI; every check of both
+configurations with the release bars and every own check, in two runs
+of the command on one build; CI, 17 of 17 steps on a clean checkout of
+commit 654b255 in 24.7 minutes beside the sign-off run.
 
 Open for release 2.2:
+- One whole `make signoff` run with the release bars from a clean
+  checkout of one unchanged commit has not yet passed at both grades.
 - The idle share at SS at 1.35 GHz is 14.94%, 0.06 points under the
   limit. The SLVT cells left are on the setup-critical paths and in the
   clock tree (691 cells, 0.15 mW of leakage at SS); a tree of LVT
@@ -184,13 +174,17 @@ cells' pins.
 
 | Release | Commit | Sign-off run | What changed |
 |---|---|---|---|
-| 2.2 | 4b3bd98 (layout of a1fdd11) | [Run 13](runs/13_idle_corners.rst) | same netlist, placement, clock tree, outline, pins and LEF as 2.1; idle share judged at SS, TT and FF; SLVT cells that the routed timing spares back to LVT (2,603 SLVT cells against 7,758); `scan_en` timed in the scan shift mode, with arcs in the views; signed off at both grades with the release bars |
-| 2.1 | f1c6064 | [Run 12](runs/12_clock_tree.rst) | same netlist, outline, pins and LEF as 2.0; registers of each clock gate kept together in placement, SRAM launch delay shared above gates, padding out at the edge port registers, pixel input hold margin; 1,090 tree cells and 46 launch buffers against 1,319 and 151; own check of the timing models against the layout; signed off at both grades; release bars not run |
-| 2.0 | 3465610 | [Run 11](runs/11_grade_1500.rst) (trials T1 to T7; whole run of T7) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; signed off at both grades |
-| 1.3 | 2f7c2d8 | [Run 09](runs/09_spares.rst), [Run 10](runs/10_eco_a.rst) | 40 clusters of spare cells in the base layers; routed repair holds the slew to 256 ps and the setup to 20 ps at SS, and the scan chain heads get hold margin before routing; engineering change A in metal with one spare AND2 and 4 rerouted nets, signed off with its own configuration and a frozen table; hand-off views of the ECO layout |
+| 2.2 | 4b3bd98 (layout of a1fdd11) | [Run 13](runs/13_idle_corners.rst) | same netlist, placement, clock tree, outline, pins and LEF as 2.1; idle share judged at SS, TT and FF; SLVT cells that the routed timing spares back to LVT (2,603 SLVT cells against 7,758); `scan_en` timed in the scan shift mode, with arcs in the views; every check passed at both grades with the release bars, in two runs of the command on one build; one whole run of one checkout not yet run |
+| 2.1 | f1c6064 | [Run 12](runs/12_clock_tree.rst) | same netlist, outline, pins and LEF as 2.0; registers of each clock gate kept together in placement, SRAM launch delay shared above gates, padding out at the edge port registers, pixel input hold margin; 1,090 tree cells and 46 launch buffers against 1,319 and 151; own check of the timing models against the layout; signed off at both grades with the idle share judged at TT alone; misses the idle target at SS (15.95% at 1.35 GHz, Run 13); release bars not run |
+| 2.0 | 3465610 | [Run 11](runs/11_grade_1500.rst) (trials T1 to T7; whole run of T7) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; signed off at both grades with the idle share judged at TT alone; not measured at SS |
+| 1.3 | 2f7c2d8 | [Run 09](runs/09_spares.rst), [Run 10](runs/10_eco_a.rst) | 40 clusters of spare cells in the base layers; routed repair holds the slew to 256 ps and the setup to 20 ps at SS, and the scan chain heads get hold margin before routing; engineering change A in metal with one spare AND2 and 4 rerouted nets, signed off with its own configuration and a frozen table; hand-off views of the ECO layout; idle share judged at TT alone, not measured at SS |
 | 1.2 | 231f2e1 | [Run 08](runs/08_clock.rst) | designed clock distribution: root at the pin, center driver and five taps from the floorplan on M6 and M7, gates moved to their groups and hung on the nearest tap, the ring gate above the taps, delayed clocks for port-enabled gates; 1,182 tree cells against 1,672; clock report and clock tree drawing |
 | 1.1 | 99b0b44 | [Run 07](runs/07_recovery.rst) | same function, limits and testbench in 87,789 routed cells against 93,236: placement keeps no early repair buffers, SRAM hold bought with later launch clocks, hold repair only on missed ends with a 5 ps floor on the routed layout, registers may store their complement in synthesis and in the RTL's shift and macro registers, `scan_en` window in the hand-off |
 | 1.0 | 876ec10 | [Run 06](runs/06_release.rst) | first release |
+
+The verdicts below are those of each release's own time, with the
+idle share judged at TT alone; releases 1.2, 1.1 and 1.0, like 2.0 and
+1.3, were not measured at SS.
 
 Release 2.1 stays buildable from commit f1c6064, which Run 12 signed off
 with `SIGNOFF PASS sundance_scd_1500: 29 passed; not applicable: frozen,
