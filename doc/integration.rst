@@ -50,12 +50,11 @@ target (Sundance-SCD Runs, Run 13).
 Release 2.2 keeps release 2.1's placement, clock tree, pins and LEF.
 On the routed layout the SLVT cells that the routed timing can spare
 take their LVT twins, which hold the idle share under 15% at SS, and
-the scan shift views time ``scan_en`` (Sundance-SCD Runs, Run 13). Every
-check of both grades passed with the release bars on the layout of
-commit a1fdd11, in two runs of the sign-off command on one build; one
-whole sign-off run of one unchanged checkout has not yet passed, so it
-is not yet signed off. ``make handoff`` on commit 20beceb writes every
-view of both grades. Releases 2.1 and 2.0 stay
+the scan shift views time ``scan_en`` (Sundance-SCD Runs, Run 13). It
+was signed off at both grades with the release bars by one whole
+sign-off run from a clean checkout of commit 20beceb, which builds the
+layout of commit a1fdd11 byte for byte, and ``make handoff`` on that
+commit writes every view of both grades. Releases 2.1 and 2.0 stay
 buildable from their commits and have the same abstract and pins, but
 they were judged with the idle share at TT alone: release 2.1 misses
 the idle target at SS (15.95% at 1.35 GHz) and release 2.0 was not

@@ -174,6 +174,40 @@ them.
 6. Sign-off
 ===========
 
+6.1 The whole run of commit 20beceb
+-----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --release"`` ran from a
+clean checkout of commit 20beceb with an empty build folder, and
+nothing in the checkout changed while it ran. It took 206 minutes and
+ended ``1500: signoff 0, checks 0; 1350: signoff 0, checks 0``. The
+synthesized netlist, the final DEF and all twelve Liberty models were
+equal byte for byte to those of the first whole run's build (section
+6.2), whose final DEF equalled the one that the records were taken on.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=130.35 period_ns=0.666 setup_slack_ns=0.019824 hold_slack_ns=0.008547 timed_endpoints=1.2402e+05 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  faults       3 of 3 items passed, 134 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=117.49 period_ns=0.74 setup_slack_ns=0.093824 hold_slack_ns=0.008547 timed_endpoints=1.2402e+05 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS sundance_scd: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed at both grades: scan shift through all 16
+chains (0 mismatched bits of 2,048), control X on the RTL and the
+netlist, gated flops 99.75%, SLVT 2.78%, the idle check at each corner
+(section 3; SS 14.22% at 1.5 GHz and 14.94% at 1.35 GHz), SRAM input
+slew 91.0 ps at SS, 60.1 ps at TT and 43.6 ps at FF and output ports
+51.2 ps at SS, the model check of six views at each grade, and the
+floorplan checks on the routed layout. CI (``.ci/run``) passed on a
+clean checkout of commit 20beceb in 21.9 minutes.
+
+6.2 The records and the first whole run
+---------------------------------------
+
 The records of both configurations were renewed first, on the layout
 of commit a1fdd11, by runs of the placement, routing, power, slack and
 exceptions checks alone with ``--record`` (commit 654b255):
@@ -184,13 +218,12 @@ exceptions checks alone with ``--record`` (commit 654b255):
    sundance_scd       setup_slack_ns=0.093824 hold_slack_ns=0.008547 power_mw=117.49 exceptions=1
 
 The exceptions fall from 2 to 1 because the shift SDC has no case
-value any more. ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --release"``
-then ran from a clean checkout of commit 654b255 with an empty build
-folder. The flow gave a final DEF byte-identical to the one that the
+value any more. ``make signoff`` with the release bars then ran from a
+clean checkout of commit 654b255 with an empty build folder (154
+minutes), and gave a final DEF byte-identical to the one that the
 records were taken on. CI (``make ci``) ran beside it on another clean
 checkout of the same commit and passed 17 of 17 steps in 24.7 minutes.
-
-The 1.5 GHz configuration passed every check but the record:
+The 1.5 GHz configuration failed on its record alone:
 
 .. code-block:: text
 
@@ -204,35 +237,15 @@ The constrained check gives that figure, and it was not among the
 checks whose records were renewed. A run of the constrained check alone
 with ``--record`` renewed it for each configuration on the same layout
 (commit 62f5352 for the 1.35 GHz configuration, 4b3bd98 for the
-1.5 GHz one). The 1.35 GHz run of the same ``make signoff`` had not
-reached its record check then, and its checkout was moved forward to
-commit 62f5352, which changes only the records and the tool notes, before
-it did.
-
-The 1.35 GHz configuration then passed with the release bars:
-
-.. code-block:: text
-
-   PASS  faults       3 of 3 items passed, 116 s
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS sundance_scd: 31 passed; not applicable: frozen, antenna, levels
-
-The make ended after 154 minutes with ``1500: signoff 1, checks 0;
-1350: signoff 0, checks 0``. Every own check passed at both grades:
-scan shift through all 16 chains, control X on the RTL and the
-netlist, gated flops 99.75%, SLVT 2.78%, the idle check at each corner
-(section 3), SRAM input slew 91.0 ps at SS, 60.1 ps at TT and 43.6 ps
-at FF and output ports 51.2 ps at SS, the model check of six views at
-each grade, and the floorplan checks on the routed layout.
-
-The release bars of the 1.5 GHz configuration then ran again (69 minutes) on the
-same build, with the checkout at commit 4b3bd98 and an output folder of
-their own:
-
-.. code-block:: text
-
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+1.5 GHz one). The checkout of that ``make signoff`` was moved forward to
+commit 62f5352 before its 1.35 GHz run reached the record check, which
+then passed (``SIGNOFF PASS sundance_scd: 31 passed; not applicable:
+frozen, antenna, levels``), and the 1.5 GHz release bars passed in a
+second run on the same build at commit 4b3bd98 (``SIGNOFF PASS
+sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels,
+faults``, 69 minutes). Since no one checkout stood unchanged through a
+whole run that passed at both grades, these runs do not sign the
+release off; the run of section 6.1 does.
 
 7. Before and after
 ===================
@@ -263,7 +276,7 @@ Tree cells, spread, SS          1,090, 36.7 ps      the same            the same
 
 * The 1.5 GHz configuration's first release run failed on the record
   of its timed endpoints, which the single-check runs before it had
-  not renewed.
+  not renewed (section 6.2).
 * The idle share at SS at 1.35 GHz is 0.06 points under its limit.
   What is left in SLVT stands on setup-critical paths or in the clock
   tree, and the one trial on the tree missed release 2.1's targets.

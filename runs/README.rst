@@ -244,8 +244,22 @@ taps and macros over the core.
      - 414.72 x 259.20
      - 61.89
    * - `13 idle corners <13_idle_corners.rst>`_
-     - 4b3bd98
-     - whole sign-off and release bars, both grades
+     - 654b255
+     - whole sign-off, release bars; 1.5 GHz failed on its record
+     - 2
+     - 79,534
+     - 90,076
+     - 93,797
+     - +19.8 (1.5 GHz), +93.8 (1.35 GHz)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 414.72 x 259.20
+     - 61.89
+   * - `13 idle corners <13_idle_corners.rst>`_
+     - 20beceb
+     - whole sign-off, release bars, both grades pass
      - 2
      - 79,534
      - 90,076

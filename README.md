@@ -21,12 +21,12 @@ the review findings and their tests are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
-**Status: release 2.2 (commit 20beceb, layout of commit a1fdd11, Run
-13) is not yet signed off: no one `make signoff` run of one unchanged
-checkout has given SIGNOFF PASS at both grades.** Sign-off is the
-machine's `signoff` command, and only its SIGNOFF PASS counts. Release
-2.2 keeps the function, RTL, outline, pin plan, macro places,
-placement, clock tree and LEF abstract of release 2.1. The idle share
+**Status: release 2.2 (commit 20beceb, Run 13) is signed off at both
+grades with the release bars by one whole `make signoff` run of that
+commit.** Sign-off is the machine's `signoff` command, and only its
+SIGNOFF PASS counts. Release 2.2 keeps the function, RTL, outline, pin
+plan, macro places, placement, clock tree and LEF abstract of release
+2.1. The idle share
 is now judged at SS, TT and FF; at SS release 2.1's layout was over the
 limit (15.95% at 1.35 GHz), because an SLVT cell leaks about six times
 as much as its LVT twin there. The routed repair stage now gives the
@@ -35,13 +35,16 @@ cells down to 2,603), and the scan shift constraints time `scan_en`, so
 that the hand-off views carry its setup and hold
 ([runs/13](runs/13_idle_corners.rst)).
 
-- Every check of both configurations and every own check passed on the
-  layout of commit a1fdd11 with the release bars, but in two runs of
-  the command on one build, one of them with its checkout moved forward
-  while it ran (Run 13, section 6). One whole `make signoff
-  THREADS=8 SIGNOFF_FLAGS="-j 14 --release"` run from a clean checkout
-  of commit 20beceb, with an empty build folder, is the sign-off that
-  this release waits for.
+- `make signoff THREADS=8 SIGNOFF_FLAGS="-j 14 --release"` ran from a
+  clean checkout of commit 20beceb with an empty build folder, and
+  nothing in the checkout changed while it ran. It took 206 minutes and
+  ended `1500: signoff 0, checks 0; 1350: signoff 0, checks 0`:
+  - `SIGNOFF PASS sundance_scd_1500: 30 passed; not applicable: frozen, antenna, levels, faults`
+  - `SIGNOFF PASS sundance_scd: 31 passed; not applicable: frozen, antenna, levels`
+  - every own check passed at both grades, and the floorplan checks on
+    the routed layout passed.
+- The commits after 20beceb change only this README, the integration
+  notes, the run record and the runs table.
 - The layout keeps release 2.1's core, die, macros and every pin, and
   its LEF abstract equals release 2.1's, 2.0's and 1.3's byte for byte.
   The pending list [signoff/pending](signoff/pending) is empty.
@@ -64,7 +67,7 @@ commit 2f7c2d8, where they run; neither make nor CI runs them here.
 
 ## Targets and results
 
-The 2.2 columns come from the whole sign-off run of commit 654b255
+The 2.2 columns come from the whole sign-off run of commit 20beceb
 (Run 13) and its own checks, and the cell and tree counts from the flow,
 `make clock-report`, `make clock-gates` and `make port-timing` on the
 same layout, which the clean build gave byte for byte. The 2.1 column
@@ -134,14 +137,12 @@ takes the idle share at SS under 15%; `scan_en` timed in the scan shift
 mode at every corner, with its setup and hold arcs in the hand-off
 views and compared by the model check; the `scan_en` window report
 that stood in for this removed; the metal-change scripts of release 1.3
-back in the tree outside the build and CI; every check of both
-configurations with the release bars and every own check, in two runs
-of the command on one build; CI, 17 of 17 steps on a clean checkout of
-commit 654b255 in 24.7 minutes beside the sign-off run.
+back in the tree outside the build and CI; the whole sign-off run of
+commit 20beceb, SIGNOFF PASS at both grades with the release bars and
+every own check passing; CI (`.ci/run`) on a clean checkout of commit
+20beceb, passed in 21.9 minutes.
 
 Open for release 2.2:
-- One whole `make signoff` run with the release bars from a clean
-  checkout of one unchanged commit has not yet passed at both grades.
 - The idle share at SS at 1.35 GHz is 14.94%, 0.06 points under the
   limit. The SLVT cells left are on the setup-critical paths and in the
   clock tree (691 cells, 0.15 mW of leakage at SS); a tree of LVT
@@ -174,7 +175,7 @@ cells' pins.
 
 | Release | Commit | Sign-off run | What changed |
 |---|---|---|---|
-| 2.2 | 4b3bd98 (layout of a1fdd11) | [Run 13](runs/13_idle_corners.rst) | same netlist, placement, clock tree, outline, pins and LEF as 2.1; idle share judged at SS, TT and FF; SLVT cells that the routed timing spares back to LVT (2,603 SLVT cells against 7,758); `scan_en` timed in the scan shift mode, with arcs in the views; every check passed at both grades with the release bars, in two runs of the command on one build; one whole run of one checkout not yet run |
+| 2.2 | 20beceb (layout of a1fdd11) | [Run 13](runs/13_idle_corners.rst) | same netlist, placement, clock tree, outline, pins and LEF as 2.1; idle share judged at SS, TT and FF; SLVT cells that the routed timing spares back to LVT (2,603 SLVT cells against 7,758); `scan_en` timed in the scan shift mode, with arcs in the views; signed off at both grades with the release bars by one whole run of commit 20beceb |
 | 2.1 | f1c6064 | [Run 12](runs/12_clock_tree.rst) | same netlist, outline, pins and LEF as 2.0; registers of each clock gate kept together in placement, SRAM launch delay shared above gates, padding out at the edge port registers, pixel input hold margin; 1,090 tree cells and 46 launch buffers against 1,319 and 151; own check of the timing models against the layout; signed off at both grades with the idle share judged at TT alone; misses the idle target at SS (15.95% at 1.35 GHz, Run 13); release bars not run |
 | 2.0 | 3465610 | [Run 11](runs/11_grade_1500.rst) (trials T1 to T7; whole run of T7) | change A in the RTL; one layout for a 1.5 GHz and a 1.35 GHz grade, in the outline, pins and macro places of 1.3; port cells by rule, SRAM input slew limit, SLVT by path; signed off at both grades with the idle share judged at TT alone; not measured at SS |
 | 1.3 | 2f7c2d8 | [Run 09](runs/09_spares.rst), [Run 10](runs/10_eco_a.rst) | 40 clusters of spare cells in the base layers; routed repair holds the slew to 256 ps and the setup to 20 ps at SS, and the scan chain heads get hold margin before routing; engineering change A in metal with one spare AND2 and 4 rerouted nets, signed off with its own configuration and a frozen table; hand-off views of the ECO layout; idle share judged at TT alone, not measured at SS |
